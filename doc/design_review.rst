@@ -1,0 +1,79 @@
+Loment-CHE design review
+========================
+
+The plan was reviewed before design work against the requirements alone. Each finding below is a case worked through the plan that failed, with the fix that the plan and the specification took. The last column names the test or run that covers the fix and whether it exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``rst_n`` asserted alone during beats 1,000 to 1,009 of an 816-subcarrier burst: the burst is dropped and its credit never returns, so the upstream never sends that port again. An ``ls_sop`` in the first cycle after ``rst_n`` rises is ignored by the synchronized logic. A valid-only stream takes beats while its logic is in reset.
+     - serious
+     - Output ``ls_ready``, low while the compute domain is in reset. The upstream sends only while it is high, abandons the burst in flight when it falls and holds all 256 credits when it rises. Beats are discarded until an ``ls_sop``.
+     - bench run ``test=reset_stream``
+   * - R2
+     - An AHB write whose address phase falls on the ``hclk`` edge that releases ``hresetn`` is lost, because a synchronizer holds the port in reset one more cycle while ``hreadyout`` is high and ``hresp`` OKAY.
+     - serious
+     - ``hresetn`` is used directly as a synchronous reset of the AHB port and timed like the other AHB inputs. Only the copy for the compute domain is synchronized.
+     - bench run ``test=reset_ahb``
+   * - R3
+     - ``TAPS = 3``, ``n = 12``: a window of ``clamp(k-2, 0, n-5)`` estimates subcarrier 11 from samples 7 to 9 and shifts every middle estimate by one subcarrier.
+     - serious
+     - Window start ``clamp(k - floor(TAPS/2), 0, n - TAPS)`` and variant ``v = k - start``. The interface document states the four-tap centre.
+     - tile parameter bench at ``TAPS`` 3, 4 and 5 against the model, in CI
+   * - R4
+     - The SRAMs have no write mask. A 32-bit AHB write to a 64-bit coefficient row or a 128-bit statistics row overwrites the rest of the row. A read-modify-write tears a tap, and in the statistics SRAM it can write an old set back after the update and its credit.
+     - serious
+     - 64-bit and 128-bit staging registers on the compute side, written to the SRAM in one cycle with the last word. A read latches the whole row. An access to a statistics row waits while that port's update is in flight.
+     - bench run ``test=ahb_traffic``
+   * - R5
+     - The history bit of a port in the statistics SRAM has no reset. From an all-ones start the first burst of port 7 uses set 127 and averages from full scale. In four states an X set index reaches the coefficient SRAM address and the memory model writes X over the array.
+     - serious
+     - 256 history flops cleared by ``rst_n`` and read with the header. A port with no history, or a burst with ``ls_init``, takes the default set, and its update writes ``S' = X``.
+     - bench run ``test=init_default``; gate-level runs from random and all-ones starts (sign-off); four-state reset check
+   * - R6
+     - A delay line gated by the incoming valid stops shifting after a burst's last beat. One burst of ``nsc = 12`` followed by idle gives wrong estimates for beats 44 to 47. Back-to-back traffic hides it.
+     - serious
+     - Each delay line position is enabled by the valid of the position before it, so the line shifts four more cycles after the last beat.
+     - bench run ``test=idle_bursts``
+   * - R7
+     - A clock group gated by its valid gets no edge during reset, so ``est_sop`` stays X after reset.
+     - minor
+     - Each clock gate's enable is the group's valid or the domain's reset.
+     - four-state reset check
+   * - R8
+     - Full-scale input over an 816-subcarrier burst needs 31, 32, 32 and 33 bits for the four sums, plus the set, against a 128-bit row.
+     - minor
+     - Each field drops its two lowest bits, and the interface document states the scaling.
+     - bench run ``test=full_scale``
+   * - R9
+     - Cutting the tile by function (two product stages, rounding alone, saturation alone) leaves about 370 ps of slack on the product and 600 ps on rounding at SS, a spread of about 230 ps against the 100 ps requirement.
+     - serious
+     - The stages from edge 8 are cut by delay: three carry-save product stages, the sum of five with the rounding row, the final add with the tie correction, and saturation.
+     - slack-spread script on the placed tile
+   * - R10
+     - Gating the input port register on ``ls_valid`` leaves the 350 ps after the 650 ps input delay to cover the gate's enable setup and the spread of the gated clock over 680 um, a slack of about -5 ps.
+     - serious
+     - The input port register is not gated. Gating starts at the lane feed with the registered valid.
+     - placed timing of the ``ls_`` inputs at SS
+   * - R11
+     - The turned SRAMs' M4 supply stripes run north to south, parallel to the M5 straps, so an SRAM reaches the grid only where a strap happens to lie on a stripe.
+     - serious
+     - A macro grid of horizontal M6 straps over each SRAM, at least one VDD and one VSS strap, joined to the stripes and to M8.
+     - sign-off grid and IR checks on the routed top (not yet run)
+   * - R12
+     - Rows in the 8 um vertical channels are about 4 um long and get no tap cells, so a clock leaf buffer placed there fails the tap rule.
+     - minor
+     - Hard placement blockages over the vertical channels and the SRAM gaps. Tile clock pins are reached by an unbuffered M7 wire from leaf buffers in the channel between the rows.
+     - ``signoff run --early`` tap rule on the placed top; floorplan check script
+   * - R13
+     - Each bit of a single tile coefficient register feeds 16 partial-product gates in each of the I and Q multipliers, 32 sinks against the limit of 24.
+     - minor
+     - One coefficient register copy for each multiplier.
+     - fanout script on the placed tile

@@ -1,0 +1,233 @@
+Loment-CHE specification
+========================
+
+Loment-CHE smooths least-squares SRS channel estimates across comb subcarriers for a 64-antenna massive-MIMO baseband SoC, and keeps per-port channel statistics that choose the smoothing filter. The block is hardened once in ASAP7 as ``che_top`` and placed twice in the SoC, once for each 100 MHz carrier. The compute clock runs at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Sixteen identical tiles (``che_tile``) carry the arithmetic. The top holds the sequencing, the four SRAMs and the statistics path.
+
+What is seen at the ports and registers is given in the Loment-CHE interface document. This document gives the structure that produces it.
+
+Data flow
+---------
+
+The least-squares estimates arrive on sixteen lanes of 32 bits at the south edge, one comb subcarrier a lane and cycle. Lane ``i`` feeds tile ``i``, which serves antennas ``4i`` to ``4i+3`` in turn as the four sweeps of a burst pass. Each tile holds a nine-sample delay line, the window select, ten 16 x 12 multipliers (five taps, I and Q), the sums, the rounding and the saturation, and the statistics accumulators. The smoothed estimates leave on the north edge with the alignment of the input.
+
+The header sequencer in the top judges each burst's header, counts its beats, and gives every beat its sweep position, its window variant and the coefficient address. One coefficient word of 60 bits is read for each beat and broadcast to all sixteen tiles. At the end of a burst every tile sends its four sums to the top, which adds them, averages them into the port's row of the statistics SRAM, chooses the port's next coefficient set and then returns the port's credit.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - ``che_tile``
+     - tile
+     - lane datapath and statistics, registered at every port
+   * - ``che_delay_line``
+     - tile
+     - nine-sample shift register and window select
+   * - ``che_fir``
+     - tile
+     - ten 16 x 12 multipliers and the two sums
+   * - ``che_round_sat``
+     - tile
+     - rounding half away from zero and saturation to 16 bits
+   * - ``che_tile_stats``
+     - tile
+     - power, lag-one correlation and residual power, with a snapshot register
+   * - ``che_ahb_port``
+     - top
+     - AHB-Lite protocol and the fabric half of the crossing
+   * - ``che_cfg``
+     - top
+     - registers, staging registers and the compute half of the crossing
+   * - ``che_hdr_seq``
+     - top
+     - header acceptance, beat count, window variant, coefficient address, tile control
+   * - ``che_coef_store``
+     - top
+     - three 256x64 SRAMs with their stream and AHB ports
+   * - ``che_stat_store``
+     - top
+     - the 256x128 SRAM, the 256 history flops and their arbitration
+   * - ``che_bcast``
+     - top
+     - cloned registers that carry coefficients and control to the tiles
+   * - ``che_reduce``
+     - top
+     - sum of the sixteen tiles' statistics
+   * - ``che_cov_update``
+     - top
+     - running average ``S' = S + ((X - S) >>> w)``
+   * - ``che_set_select``
+     - top
+     - delay-spread and SNR bins against the thresholds
+   * - ``che_credit``
+     - top
+     - credit return
+   * - ``che_sram_256x64``, ``che_sram_256x128``
+     - top
+     - wrappers of the ``fakeram_256x64`` and ``fakeram_256x128`` macros
+   * - ``che_clock_gate``, ``che_sync``, ``che_reset_sync``
+     - both
+     - wrappers of the ICG cell, the two-flop synchronizer and the reset synchronizer
+
+The tap count is the package constant ``che_pkg::TAPS`` (5). The tile takes it as the default of its parameter ``TAPS`` (3 to 5), and the top uses it for the window variant, so the two agree.
+
+Pipeline
+--------
+
+Latency is counted in register edges after the input port register captures beat ``k`` at edge 0. The estimate of ``k`` reaches the output port register at edge 16 for every tap count. The tile's share is fixed at 12 edges, from its input register (edge 2) to its output register (edge 14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+     - Coefficient path of the beat
+   * - 0
+     - input port
+     - south strip
+     - header captured
+   * - 1
+     - lane feed, beat control
+     - south strip
+     - statistics SRAM takes the port address (first beat)
+   * - 2
+     - tile input, delay line position 0
+     - tile
+     - set index register
+   * - 3
+     - delay line position 1
+     - tile
+     - coefficient SRAM takes ``{v mod 2, set}``
+   * - 4
+     - delay line position 2
+     - tile
+     - SRAM output register
+   * - 5
+     - delay line position 3
+     - tile
+     - four regional copies
+   * - 6
+     - delay line position 4
+     - tile
+     - tile coefficient input register
+   * - 7
+     - window
+     - tile
+     - one coefficient copy for each multiplier
+   * - 8 to 10
+     - products in carry-save form
+     - tile
+     -
+   * - 11
+     - sum of five with the rounding row
+     - tile
+     -
+   * - 12
+     - final add with the tie correction
+     - tile
+     -
+   * - 13
+     - saturation
+     - tile
+     - statistics take the estimate
+   * - 14
+     - tile output
+     - tile
+     -
+   * - 15
+     - output feed
+     - north strip
+     -
+   * - 16
+     - output port
+     - north strip
+     -
+
+Position ``p`` of the delay line holds sample ``k + 4 - p`` while beat ``k`` is in position 4. Tap ``t`` of the window of variant ``v`` is taken from position ``4 + v - t``, which lies in 0 to 8 for every tap count, so the latency does not depend on it. The window never reaches past the last sample of a sweep, so the delay line only needs to keep shifting for four cycles after a burst's last beat. Each position's clock gate is therefore enabled by the valid of the position before it.
+
+The stages from edge 8 are cut by delay rather than by function, so that the worst setup slack of the multiply, sum and round stages lies within 100 ps. Each holds about 250 ps of logic at the slow corner.
+
+Memories
+--------
+
+The three coefficient SRAMs hold 128 sets of five variants. Variant ``v`` of set ``s`` is in SRAM ``v/2`` at row ``{v mod 2, s}``, so half of the third SRAM is unused. Every beat reads one SRAM, chosen by its variant, so with five taps the middle SRAM is read on all but three beats of a sweep, and the AHB port writes a coefficient word in one of those free cycles.
+
+The statistics SRAM holds one 128-bit row for each port, with the averaged power, lag-one correlation and residual power, and the selected set. The row layout and the scaling are given in the interface document. Full-scale sums over an 816-subcarrier burst need 31, 32, 32 and 33 bits, 128 bits before the 7-bit set is added. Each field therefore drops its two lowest bits, eight in all. A field's lowest kept bit is worth four units of the top-eight-bit products, which is below the noise of any realistic estimate.
+
+The SRAMs have no reset and no write mask. The 256 history flops in ``che_stat_store`` are cleared by ``rst_n`` and read with the header, so a port's first burst after reset takes the default set whatever the SRAM holds. Staging registers of 64 and 128 bits on the compute side let the AHB port write a row whole.
+
+The fakeram models have a typical view only. Their clock-to-output of 218 ps becomes 240 ps with the 10% derate of sign-off, which leaves about 700 ps for the mux and the wire to the SRAM output register at edge 4.
+
+Statistics path and credit budget
+---------------------------------
+
+The tile accumulates its four sums as its estimates pass edge 13, copies them to a snapshot register after the burst's last estimate, and sends them to the top in four beats. The top adds the sixteen tiles, reads the port's row, averages, runs the selection and writes the row. The credit leaves in the next cycle.
+
+The selection makes 22 comparisons with one shared multiplier of 16 x 31 bits, pipelined over several cycles, rather than 22 multipliers. The credit budget is 64 cycles after the last estimate at the output port, and the path is designed to use about 45. The shortest burst is 48 beats, so the update path takes one burst's statistics every 48 cycles and keeps the port of each burst in a short queue.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - tiles, stream, SRAMs, statistics, registers
+   * - ``hclk``
+     - ``hclk``
+     - 2.0 ns
+     - 10 ns
+     - AHB-Lite port
+
+The clocks are asynchronous. An AHB access crosses by a four-phase request and acknowledge through ``che_sync``, with the address and data held stable while the request is high. Each crossing path has a ``set_max_delay`` of 1.0 ns and no hold check. The compute half reports an ``armed`` flag, which is low in reset and rises only after the request has been seen low, so that a request from before a compute reset is never served twice.
+
+Every flip-flop is reset synchronously or not at all, because ASAP7 scan flops have no asynchronous reset. ``rst_n`` is asynchronous at its pin and passes through ``che_reset_sync``, so the clock must run while it is asserted. The tiles receive a registered copy of the synchronized reset. ``hresetn`` is released synchronously to ``hclk``, as AMBA requires, so the AHB port uses it directly as a synchronous reset and times it like the other AHB inputs. Only the copy sent to the compute domain is synchronized, and it empties the staging registers.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1. Every flop is a scan flop, each chain stays in one clock domain and holds at most 1,000 flops, and the tile has four chains. Clock gates are ICG cells with their test enable on ``scan_en``, one for each pipeline stage group. A group's enable is the valid of the stage that feeds it, or the domain's reset, so that reset reaches gated flops. The input port register is not gated, because the 650 ps input budget leaves no room for the gate's enable setup. Scan outputs are gated by ``scan_en``.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Derivation
+   * - ``ls_*`` to input port register
+     - 320 ps
+     - 1000 ps less the 650 ps input delay and 30 ps setup uncertainty
+   * - output port register to ``ls_credit_*``, ``ls_ready``
+     - 320 ps
+     - 1000 ps less 650 ps and 30 ps
+   * - output port register to ``est_*``
+     - 520 ps
+     - 1000 ps less 450 ps and 30 ps
+   * - AHB inputs to the first ``hclk`` register
+     - 970 ps
+     - 2000 ps less 1000 ps and 30 ps
+   * - crossing paths
+     - 1000 ps
+     - ``set_max_delay``, clock latency ignored
+
+The port registers stand within a few microns of their pins and are not gated, and their clock arrival lies within 30 ps of the mean. The tile's own port budgets are derived in the tile budget document.
+
+Floorplan and power
+-------------------
+
+The tiles stand in two rows of eight, all in R0, with 8 um channels, under a die of about 3.5:1. The south strip holds the input port and lane feed registers under their tiles' columns, the four SRAMs turned 90 degrees at the centre, and the sequencer and statistics path. The north strip holds the output feed and output port registers. The east column holds the AHB port, the crossing, the registers and the clock and reset entry. The sizes, the pin plan and the power grid are derived in the floorplan document.
+
+The tiles route on M1 to M5 and the top on M6 and M7 over them. M8 and M9 carry the power mesh. The 2% static drop is shared as 0.5% inside a tile and 1.5% in the top, because the two drops add. For IR each 256x64 SRAM draws 4 mW and the 256x128 SRAM 7 mW.
