@@ -1,0 +1,116 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
+LIBS_SS = $(shell echo 'source flow/common/platform.tcl; puts $$libs(ss)' | tclsh)
+
+# tile
+TILE ?= build/che_tile
+export TILE_BUILD = $(TILE)
+TILE_RTL ?= $(call design_files,designs/che_tile.json)
+TILE_SDC := constraints/che_tile_func.sdc constraints/che_tile_shift.sdc constraints/che_tile_synth.sdc
+TILE_SETTINGS := flow/common/platform.tcl flow/common/rc.tcl flow/common/derates.sdc flow/tile/plan.tcl
+TILE_PLACED := $(TILE)/4_place.def
+
+.PHONY: synth-tile floorplan-tile scan-tile pdn-tile place-tile timing-tile views-tile \
+  checks-tile test-tile-checks early-tile equivalence-tile ci-flow
+
+synth-tile: $(TILE)/synth/che_tile.v
+floorplan-tile: $(TILE)/1_floorplan.odb
+scan-tile: $(TILE)/2_scan.odb
+pdn-tile: $(TILE)/3_pdn.odb
+place-tile: $(TILE)/4_place.odb
+views-tile: $(TILE)/views/che_tile.lef $(TILE)/views/che_tile_ss.lib $(TILE)/views/che_tile_tt.lib $(TILE)/views/che_tile_ff.lib
+
+$(TILE)/synth/che_tile.v: $(TILE_RTL) $(TILE_SDC) $(TILE_SETTINGS) tools/synth.tcl
+	$(call synthesize,che_tile,$(TILE)/synth,constraints/che_tile_synth.sdc,$(TILE_RTL))
+
+$(TILE)/1_floorplan.odb: $(TILE)/synth/che_tile.v flow/tile/floorplan.tcl $(TILE_SETTINGS)
+	$(call layout,flow/tile/floorplan.tcl,$(TILE)/logs/1_floorplan.log)
+
+$(TILE)/2_scan.odb: $(TILE)/1_floorplan.odb flow/tile/scan_swap.tcl
+	$(call layout,flow/tile/scan_swap.tcl,$(TILE)/logs/2_scan.log)
+
+$(TILE)/3_pdn.odb: $(TILE)/2_scan.odb flow/tile/pdn.tcl
+	$(call layout,flow/tile/pdn.tcl,$(TILE)/logs/3_pdn.log)
+
+$(TILE)/4_place.odb $(TILE)/4_place.def $(TILE)/4_place.v &: $(TILE)/3_pdn.odb flow/tile/place.tcl
+	$(call layout,flow/tile/place.tcl,$(TILE)/logs/4_place.log)
+
+# placed timing by mode and corner
+timing-tile: $(foreach mode,func shift,$(foreach corner,ss ff,$(TILE)/reports/4_place_$(mode)_$(corner).txt))
+
+$(TILE)/reports/4_place_%.txt: export MODE = $(word 1,$(subst _, ,$*))
+$(TILE)/reports/4_place_%.txt: export CORNER = $(word 2,$(subst _, ,$*))
+$(TILE)/reports/4_place_%.txt: $(TILE)/4_place.odb flow/tile/timing.tcl $(TILE_SDC)
+	$(call layout,flow/tile/timing.tcl,$(TILE)/logs/4_timing_$*.log)
+
+# abstract and timing views for the top, one corner a session
+$(TILE)/views/che_tile.lef $(TILE)/views/che_tile_ss.lib: export CORNER = ss
+$(TILE)/views/che_tile.lef $(TILE)/views/che_tile_ss.lib &: $(TILE)/4_place.odb flow/tile/views.tcl constraints/che_tile_func.sdc
+	$(call layout,flow/tile/views.tcl,$(TILE)/logs/5_views_ss.log)
+
+$(TILE)/views/che_tile_%.lib: export CORNER = $*
+$(TILE)/views/che_tile_tt.lib $(TILE)/views/che_tile_ff.lib: $(TILE)/views/che_tile_%.lib: $(TILE)/4_place.odb flow/tile/views.tcl constraints/che_tile_func.sdc
+	$(call layout,flow/tile/views.tcl,$(TILE)/logs/5_views_$*.log)
+
+# the tile's own checks on the placed design, one target each
+TILE_CHECKS := floorplan slack_spread fanout slvt_share
+checks-tile: $(addprefix check-tile-,$(TILE_CHECKS))
+
+check-tile-%: $(TILE_PLACED)
+	mkdir -p $(TILE)/logs
+	DEF=$(TILE_PLACED) $(OPENROAD) scripts/che_tile_$*.tcl > $(TILE)/logs/check_$*.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|Error)|^  |^(stage|spread|SLVT|registers|die|utilization|scan) ' $(TILE)/logs/check_$*.log; \
+	exit $$status
+
+# each check fails on its bad case
+test-tile-checks:
+	mkdir -p $(TILE)/logs
+	for pair in floorplan:bad_floorplan slack_spread:unbalanced_stages fanout:wide_fanout slvt_share:slvt_heavy; do \
+	  check=$${pair%%:*}; \
+	  if DEF=tests/cases/che_tile_$${pair##*:}.def $(OPENROAD) scripts/che_tile_$$check.tcl > $(TILE)/logs/test_$$check.log 2>&1; then \
+	    echo "check $$check passed its bad case"; exit 1; \
+	  fi; \
+	  grep -q '^FAIL' $(TILE)/logs/test_$$check.log || { echo "check $$check broke on its bad case"; exit 1; }; \
+	  echo "check $$check fails on tests/cases/che_tile_$${pair##*:}.def"; \
+	done
+
+# constraints and taps of the placed tile, by the sign-off command
+early-tile: $(TILE_PLACED)
+	signoff run signoff/che_tile.toml -j $(THREADS) --out $(TILE)/signoff/early --early $(TILE_PLACED)
+
+# the placed, scan-swapped netlist against the rtl, with shift held off
+equivalence-tile: $(TILE)/4_place.v
+	$(call equivalence,che_tile,$(TILE)/equivalence,$(TILE)/4_place.v,$(TILE)/synth/stages,$(TILE_RTL),$(LIBS_SS),scan_out,scan_en: 0)
+
+# the tile through placement, failing on open ends, unmatched constraints, illegal cells or open supplies
+ci-flow: place-tile
+	status=0; grep -E -h $(PNR_UNMATCHED) $(TILE)/logs/[1-4]_*.log || status=$$?; [ $$status -eq 1 ]
+	test ! -s $(TILE)/reports/4_place_check_setup.rpt || { cat $(TILE)/reports/4_place_check_setup.rpt; false; }
+	DEF=$(TILE_PLACED) $(OPENROAD) scripts/che_tile_floorplan.tcl > $(TILE)/logs/check_floorplan.log 2>&1 || { tail -25 $(TILE)/logs/check_floorplan.log; false; }
+
+-include flow/top/top.mk
+
+# function checks by the sign-off command, each in its own folder
+.PHONY: function-top function-tile ci tools-present
+function-top:
+	signoff run signoff/che_top.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_top
+
+function-tile:
+	signoff run signoff/che_tile.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_tile
+
+# continuous integration, the test command
+CI_STEPS := function-top function-tile test-tile-checks test-top-checks ci-flow \
+  $(addprefix check-tile-,$(TILE_CHECKS)) equivalence-tile views-tile early-tile \
+  place-top checks-top early-top
+ci:
+	scripts/run_steps.sh $(CI_STEPS)
+
+tools-present:
+	for tool in signoff verilator openroad klayout python3 tclsh $(SYNTH) $(PNR) $(EQCHECK) $(SIM); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done

@@ -1,0 +1,99 @@
+{
+  "top": "che_top",
+  "files": [
+    "rtl/che_pkg.sv",
+    "rtl/che_clock_gate.sv",
+    "rtl/che_sync.sv",
+    "rtl/che_reset_sync.sv",
+    "rtl/che_sram_256x64.sv",
+    "rtl/che_sram_256x128.sv",
+    "rtl/che_csa.sv",
+    "rtl/che_csa_tree.sv",
+    "rtl/che_multiplier.sv",
+    "rtl/che_delay_line.sv",
+    "rtl/che_fir.sv",
+    "rtl/che_round_sat.sv",
+    "rtl/che_tile_stats.sv",
+    "rtl/che_tile.sv",
+    "rtl/che_ahb_port.sv",
+    "rtl/che_cfg.sv",
+    "rtl/che_hdr_seq.sv",
+    "rtl/che_coef_store.sv",
+    "rtl/che_stat_store.sv",
+    "rtl/che_bcast.sv",
+    "rtl/che_reduce.sv",
+    "rtl/che_cov_update.sv",
+    "rtl/che_set_select.sv",
+    "rtl/che_credit.sv",
+    "rtl/che_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "che_top_tb",
+    "files": [
+      "tb/models/fakeram_256x64.sv",
+      "tb/models/fakeram_256x128.sv",
+      "model/che_model.sv",
+      "tb/che_bench_pkg.sv",
+      "tb/che_top_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_stream",
+      "+test=reset_ahb",
+      "+test=ahb_traffic",
+      "+test=min_bursts",
+      "+test=full_scale",
+      "+test=default_set",
+      "+test=errors",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/che_model.sv",
+  "macros": [
+    "che_tile",
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/plan.tcl",
+    "sdc": [
+      "constraints/che_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,59 @@
+source flow/common/platform.tcl
+source flow/top/plan.tcl
+set_thread_count 4
+
+source flow/top/libraries.tcl
+read_db $build/3_pins.odb
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# strips: rails on M1 and M2 and straps on M5, as in the tiles
+# die: a mesh of M8 and M9, whose M9 straps take the bumps and are the supply pins
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset $bump_offset_x -starts_with POWER
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# tiles: their M5 straps are their supply pins, joined to the M8 mesh by via stacks
+define_pdn_grid -macro -cells che_tile -name tile -voltage_domains CORE
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078
+
+# srams: turned, their M4 stripes run north-south, parallel to M5, so M6 straps cross them
+# and M7 straps lift the M6 straps to the mesh
+define_pdn_grid -macro -cells {fakeram_256x64 fakeram_256x128} -orient $sram_orient -name sram \
+  -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M6 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid sram -layers {M4 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch 0.078
+
+pdngen
+
+# every supply pin on its net
+set unconnected {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $unconnected]} {
+  error "[llength $unconnected] supply pins are not connected, such as [lindex $unconnected 0]"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/4_pdn.odb
+write_def $build/4_pdn.def

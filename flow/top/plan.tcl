@@ -1,0 +1,46 @@
+set design che_top
+set build build/che_top
+
+# hardened tile views; TILE_VIEWS points elsewhere before the tile is placed
+set tile_views build/che_tile/views
+if {[info exists ::env(TILE_VIEWS)]} {
+  set tile_views $::env(TILE_VIEWS)
+}
+set tile_lef $tile_views/che_tile.lef
+set tile_lib(ss) $tile_views/che_tile_ss.lib
+
+# tile array: two rows of eight, all R0, tile i in row i/8 and column i%8
+set tile_columns 8
+set tile_rows 2
+set channel 8.0
+
+# strips and columns around the array
+set south_strip 24.0
+set north_strip 12.0
+set east_column 20.0
+set west_gutter $channel
+
+# srams along the top of the south strip, pins facing south to the feed band
+set sram_orient R90
+set sram_gap 4.0
+set sram_clearance 1.08
+
+# rows stop this far from every macro
+set macro_halo_x 2.0
+set macro_halo_y 1.08
+
+# rows this short in the channels would get no taps, so they are removed
+set row_min_width 14.0
+
+# bumps feed the M9 straps; each rail's bumps are this far apart in x and y
+set bump_pitch 50.0
+set bump_offset_x 12.5
+
+# placement density in the strips and columns
+set place_density 0.60
+
+# routing and supply layers
+set min_layer M2
+set max_layer M7
+set pin_layer_vertical M7
+set pin_layer_horizontal M6
