@@ -13,8 +13,18 @@
     "rtl/che_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "che_top_tb",
     "files": [
@@ -33,8 +43,6 @@
       "rtl/che_stat_store.sv",
       "rtl/che_sync.sv",
       "rtl/che_top.sv",
-      "tb/models/fakeram_256x64.sv",
-      "tb/models/fakeram_256x128.sv",
       "model/che_model.sv",
       "tb/che_bench_pkg.sv",
       "tb/che_top_tb.sv"
@@ -50,14 +58,28 @@
       "+test=full_scale",
       "+test=default_set",
       "+test=errors",
-      "+test=random +seed=1"
-    ]
+      "+test=random +seed=1",
+      "+test=random +seed=2 +hclk_ns=1.7",
+      "+test=random +seed=3 +hclk_ns=3.1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/che_model.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/tile/plan.tcl", "sdc": ["constraints/che_tile_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tile/plan.tcl",
+    "sdc": [
+      "constraints/che_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -55,8 +55,6 @@
   "bench": {
     "top": "che_top_tb",
     "files": [
-      "tb/models/fakeram_256x64.sv",
-      "tb/models/fakeram_256x128.sv",
       "model/che_model.sv",
       "tb/che_bench_pkg.sv",
       "tb/che_top_tb.sv"
@@ -71,8 +69,11 @@
       "+test=full_scale",
       "+test=default_set",
       "+test=errors",
-      "+test=random +seed=1"
-    ]
+      "+test=random +seed=1",
+      "+test=random +seed=2 +hclk_ns=1.7",
+      "+test=random +seed=3 +hclk_ns=3.1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/che_model.sv",

@@ -229,7 +229,7 @@ The row ``{S'R, S'Ci, S'Cr, S'P, 0, set}`` is then written and the port gets his
 Credits
 ~~~~~~~
 
-A completed burst's credit is returned with ``ls_credit_valid`` high for one cycle and ``ls_credit_port`` set to its port, after its statistics row, with the new set, has been written. The credit leaves no later than 64 cycles after the burst's last estimate on ``est_*``. At most one credit leaves a cycle. Rejected and cut bursts return no credit. ``ls_credit_port`` is held at its last value while ``ls_credit_valid`` is low.
+A completed burst's credit is returned with ``ls_credit_valid`` high for one cycle and ``ls_credit_port`` set to its port, after its statistics row, with the new set, has been written. The credit leaves no later than 64 cycles after the burst's last estimate on ``est_*``. At most one credit leaves a cycle. Rejected and cut bursts return no credit. ``ls_credit_port`` is held at its last value while ``ls_credit_valid`` is low, and is 0 after a compute reset.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
@@ -255,7 +255,7 @@ Each error sets its sticky flag in ``STATUS`` and records the port in ``STATUS.p
      - a header of a port that has a burst outstanding
      - The burst is rejected as for ``nsc``. The outstanding burst is not affected and its credit returns as usual.
 
-A cut burst updates no statistics and returns no credit, and its port is no longer outstanding. The upstream regains the port's credit at the next compute reset, after which it holds one credit for every port. ``STATUS.port`` records the port of the cut burst for ``gap`` and ``sop`` and the header's port for ``nsc`` and ``busy``.
+A cut burst updates no statistics and returns no credit, and its port is no longer outstanding. The upstream regains the port's credit at the next compute reset, after which it holds one credit for every port. ``STATUS.port`` records the port of the cut burst for ``gap`` and ``sop`` and the header's port for ``nsc`` and ``busy``. A header that cuts a burst and is itself rejected sets both flags, and ``STATUS.port`` then holds the header's port. A header with ``ls_nsc`` out of range is flagged ``nsc`` only, whether or not its port is outstanding. A header of the same port as the burst that it cuts is accepted, because that port is no longer outstanding.
 
 Resets
 ------
@@ -333,7 +333,7 @@ Offsets are from the block's base address.
      - none
      - bits ``32q+31:32q`` of the 128-bit row
 
-Unlisted offsets, including variants 5 to 7 (0x5400 to 0x5FFF), return ERROR. Bits 63:60 of a coefficient word are stored but not used. A register change takes effect for the next header or update that reads it, so its order against traffic is free.
+Unlisted offsets, including variants 5 to 7 (0x5400 to 0x5FFF), return ERROR. Bits 63:60 of a coefficient word are stored but not used. A register change takes effect for the next header or update that reads it, so its order against traffic is free. The update reads ``WEIGHT`` with the port's row and the thresholds when its selection starts. Register bits outside the listed fields read as 0.
 
 The statistics row holds:
 
@@ -360,7 +360,9 @@ Memory rows
 
 The memories have no byte or bit write mask, so a row is written whole. Writes of the words of a row other than its last (half 0 of a coefficient word, words 0 to 2 of a statistics row) go to a staging register of that memory, together with the row's address. The write of the last word then writes the whole row in one memory cycle, if every other word of the same row has been staged since the last commit. If not, nothing is written and the last word's transfer ends with ERROR. Staged words of another row are dropped when a new row is started. An AHB write of a statistics row also gives its port history.
 
-A read of word 0 reads the whole row from the memory and latches it. A read of another word returns the latch if it holds that row, and otherwise reads and latches the row afresh. Reading a row from word 0 upwards therefore gives one consistent row.
+A read of word 0 reads the whole row from the memory and latches it. A read of another word returns the latch if it holds that row, and otherwise reads and latches the row afresh. Reading a row from word 0 upwards therefore gives one consistent row. The latch is a snapshot: a later write of the row, by the AHB port or by an update, does not change it.
+
+The coefficient memories share one 64-bit staging register, and the statistics memory has one of 128 bits. Words of a statistics row may be staged in any order. A last word that is rejected with ERROR leaves the staged words in place. Staged words are dropped only when a word other than the last of another row is written, and by either reset. Bit 7 of a statistics row is stored as the AHB port writes it, and an update writes it as 0.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -380,8 +382,8 @@ Where requests meet
      - the header read goes first
    * - statistics update and AHB access on one statistics memory cycle
      - the update goes first
-   * - AHB read or write of a row whose port has an update in flight (from the update's read to its write)
-     - the AHB access waits until the update's write is done, so a read returns the updated row and a write lands after it
+   * - AHB read or write of a row whose port has an update in flight (from the cycle after the burst's last beat to the update's write)
+     - the AHB access waits until the update's write is done, so a read returns the updated row and a write lands after it. An AHB write that is done before the burst's last beat is the row that the update averages
    * - header of a port with a burst outstanding
      - rejected as ``busy``, so a header never reads a row under update
    * - two AHB accesses

@@ -11,7 +11,6 @@ package che_model_pkg;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 
   localparam logic [31:0] ID_VALUE = 32'h4348_4501;
-  localparam logic [31:0] WEIGHT_RESET = 32'h0000_0003;
 
   // status flag bits
   localparam int FLAG_GAP = 0;
@@ -622,14 +621,10 @@ package che_model_pkg;
       for (int beat = 0; beat < 4 * n; beat++) begin
         k = beat % n;
         for (int lane = 0; lane < LANES; lane++)
-          total_add(total, b.est[beat][32 * lane +: 32], (k > 0) ? b.est[beat - 1][32 * lane +: 32] : 32'h0,
+          total.add(b.est[beat][32 * lane +: 32], (k > 0) ? b.est[beat - 1][32 * lane +: 32] : 32'h0,
                     b.x[beat][32 * lane +: 32], k == 0);
       end
       return total;
-    endfunction
-
-    function void total_add(che_sums total, logic [31:0] est, logic [31:0] previous, logic [31:0] x, bit first);
-      total.add(est, previous, x, first);
     endfunction
 
     function void update(che_burst b, longint cycle);
@@ -903,9 +898,6 @@ package che_model_pkg;
       return text;
     endfunction
 
-    function logic [15:0] status_word();
-      return {error_port, 4'h0, flags};
-    endfunction
   endclass
 
 endpackage

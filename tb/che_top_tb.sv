@@ -1,0 +1,1770 @@
+module che_top_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import che_model_pkg::*;
+  import che_bench_pkg::*;
+
+  logic clk;
+  logic rst_n;
+  logic hclk;
+  logic hresetn;
+  logic ls_valid;
+  logic ls_sop;
+  logic [7:0] ls_port;
+  logic [9:0] ls_nsc;
+  logic ls_init;
+  logic [511:0] ls_data;
+  logic ls_ready;
+  logic ls_credit_valid;
+  logic [7:0] ls_credit_port;
+  logic est_valid;
+  logic est_sop;
+  logic [7:0] est_port;
+  logic [511:0] est_data;
+  logic hsel;
+  logic [15:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [2:0] hburst;
+  logic [3:0] hprot;
+  logic [31:0] hwdata;
+  logic hready;
+  logic [31:0] hrdata;
+  logic hreadyout;
+  logic hresp;
+  logic scan_en;
+  logic [71:0] scan_in;
+  logic [71:0] scan_out;
+
+  // another subordinate's data phase holds hready low
+  logic other_wait;
+  assign hready = hreadyout & !other_wait;
+
+  che_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .ls_valid        (ls_valid),
+    .ls_sop          (ls_sop),
+    .ls_port         (ls_port),
+    .ls_nsc          (ls_nsc),
+    .ls_init         (ls_init),
+    .ls_data         (ls_data),
+    .ls_ready        (ls_ready),
+    .ls_credit_valid (ls_credit_valid),
+    .ls_credit_port  (ls_credit_port),
+    .est_valid       (est_valid),
+    .est_sop         (est_sop),
+    .est_port        (est_port),
+    .est_data        (est_data),
+    .hsel            (hsel),
+    .haddr           (haddr),
+    .htrans          (htrans),
+    .hwrite          (hwrite),
+    .hsize           (hsize),
+    .hburst          (hburst),
+    .hprot           (hprot),
+    .hwdata          (hwdata),
+    .hready          (hready),
+    .hrdata          (hrdata),
+    .hreadyout       (hreadyout),
+    .hresp           (hresp),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // run settings
+  string test;
+  longint unsigned seed;
+  real clk_period;
+  real hclk_period;
+  real hclk_phase;
+  bit nominal_clocks;
+  real limit_ns;
+
+  che_model model;
+  che_random rng;
+  che_random stream_rng;
+  che_random ahb_rng;
+
+  longint cycle;
+  longint hcycle;
+  int failures;
+  int model_errors_seen;
+
+  // edges at which hresetn was low, so that no output is judged before the reset has acted
+  longint hreset_edges;
+
+  always @(posedge clk) cycle++;
+
+  always @(posedge hclk) begin
+    hcycle++;
+    if (hresetn === 1'b1) hreset_edges = 0;
+    else hreset_edges++;
+  end
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 40) $display("[%0t] FAIL cycle %0d: %s", $realtime, cycle, message);
+    if (failures == 40) $display("further failures are counted only");
+  endfunction
+
+  function automatic void info(string message);
+    $display("[%0t] %s", $realtime, message);
+  endfunction
+
+  // stream driver
+
+  che_plan plans [$];
+  che_plan current;
+  che_plan history_plans [$];
+  int idle_left;
+  int sent;
+  bit port_locked [256];
+  bit junk_idle;
+  bit junk_offer;
+  bit stream_blocked;
+  longint beats_sent;
+  longint activity;
+  longint sop_cycles [$];
+
+  // reset tracking, in clk edges
+  longint reset_edge;
+  longint release_edge;
+  longint ready_rise;
+  bit ready_after_release;
+
+  // output monitor
+  bit est_port_known;
+  logic [7:0] est_port_last;
+  bit est_data_known;
+  logic [511:0] est_data_last;
+  bit credit_port_known;
+  logic [7:0] credit_port_last;
+  longint est_beats;
+  longint credits_seen;
+  longint latency_min;
+  longint latency_max;
+  longint credit_delay_max;
+  bit trace_on;
+  longint est_trace [$];
+  longint beats_in_doubt;
+  longint beats_in_doubt_new;
+
+  function automatic void drive_idle_stream();
+    ls_valid = 1'b0;
+    if (junk_idle) begin
+      ls_sop = stream_rng.chance(30);
+      ls_port = stream_rng.word();
+      ls_nsc = stream_rng.word();
+      ls_init = stream_rng.chance(50);
+      ls_data = stream_rng.beat();
+    end else begin
+      ls_sop = 1'b0;
+      ls_init = 1'b0;
+    end
+  endfunction
+
+  function automatic bit may_start(che_plan plan);
+    if (plan.force_send) return 1;
+    return !model.outstanding[plan.port] && !port_locked[plan.port];
+  endfunction
+
+  function automatic void drive_stream();
+    bit ready;
+    bit sop;
+    logic [511:0] beat;
+    ready = (ls_ready === 1'b1);
+
+    // the upstream sends only while ls_ready is high and drops its burst when it falls
+    if (!ready) begin
+      if (current != null) begin
+        current.finished = 1;
+        current = null;
+      end
+      drive_idle_stream();
+      if (junk_offer) begin
+        ls_valid = 1'b1;
+        ls_sop = stream_rng.chance(50);
+        ls_port = stream_rng.word();
+        ls_nsc = stream_rng.range(12, 100);
+        ls_data = stream_rng.beat();
+      end
+      return;
+    end
+    // beats between a reset's assertion and its effect are abandoned with it
+    if (stream_blocked && ready_after_release) begin
+      stream_blocked = 0;
+      idle_left = 0;
+    end
+
+    // null tests stay out of conditions with integer tests, which Verilator 5.046 folds wrongly
+    if (current == null) begin
+      if (idle_left == 0 && plans.size() > 0 && !stream_blocked && may_start(plans[0])) begin
+        current = plans.pop_front();
+        make_data(current, stream_rng);
+        current.started = 1;
+        current.first_cycle = cycle + 1;
+        sent = 0;
+        history_plans.push_back(current);
+          end
+    end
+
+    if (current != null) begin
+      sop = (sent == 0) && !current.headless;
+      beat = current.data[sent];
+      ls_valid = 1'b1;
+      ls_sop = sop;
+      ls_data = beat;
+      if (sop || !junk_idle) begin
+        ls_port = current.port[7:0];
+        ls_nsc = current.nsc[9:0];
+        ls_init = current.init;
+      end else begin
+        ls_port = stream_rng.word();
+        ls_nsc = stream_rng.word();
+        ls_init = stream_rng.chance(50);
+      end
+      if (!stream_blocked) begin
+        model.stream_beat(cycle + 1, 1'b1, sop, current.port, current.nsc, current.init, beat);
+        if (sop && model.in_burst && model.active.first_edge == cycle + 1) sop_cycles.push_back(cycle + 1);
+      end
+      beats_sent++;
+      sent++;
+      if (sent == current.length()) begin
+        current.last_cycle = cycle + 1;
+        current.finished = 1;
+        idle_left = current.gap;
+        current = null;
+      end
+    end else begin
+      if (idle_left > 0) idle_left--;
+      drive_idle_stream();
+      if (!stream_blocked) model.stream_beat(cycle + 1, 1'b0, ls_sop, ls_port, ls_nsc, ls_init, ls_data);
+    end
+  endfunction
+
+  // output checks
+
+  function automatic string lane_difference(logic [511:0] got, logic [511:0] expected);
+    for (int lane = 0; lane < LANES; lane++)
+      if (got[32 * lane +: 32] !== expected[32 * lane +: 32])
+        return $sformatf("lane %0d got %h expected %h", lane, got[32 * lane +: 32], expected[32 * lane +: 32]);
+    return "no lane differs";
+  endfunction
+
+  function automatic void settle_item(che_est_item item, logic [511:0] seen, bit compare);
+    logic [511:0] value [$];
+    int version [$];
+    int agree [$];
+    bit defined;
+    che_burst b;
+    int k;
+    b = item.burst;
+    model.expect_estimate(item, value, version, defined);
+    if (!defined) begin
+      model.estimate_checked(item, seen, agree, cycle);
+      return;
+    end
+    if (compare) begin
+      foreach (value[c]) if (seen === value[c]) agree.push_back(version[c]);
+      if (value.size() > 1) begin
+        beats_in_doubt++;
+        if (agree.size() == 1 && agree[0] == version[version.size() - 1]) beats_in_doubt_new++;
+      end
+      if (agree.size() == 0) begin
+        k = item.beat % b.nsc;
+        fail($sformatf("est_data of port %0d beat %0d (sweep %0d, k %0d, nsc %0d, set %0d): %s", b.port, item.beat,
+                       item.beat / b.nsc, k, b.nsc, b.set, lane_difference(seen, value[0])));
+      end
+    end
+    model.estimate_checked(item, (agree.size() > 0) ? seen : value[0], agree, cycle);
+  endfunction
+
+  function automatic void check_estimates(bit lenient, bit held);
+    che_est_item item;
+    longint e;
+    e = cycle;
+    while (model.est_queue.size() > 0 && model.est_queue[0].due < e) begin
+      item = model.est_queue.pop_front();
+      if (!item.optional) fail($sformatf("estimate of port %0d beat %0d missing", item.burst.port, item.beat));
+      settle_item(item, '0, 0);
+    end
+    if (est_valid === 1'b1) begin
+      if (trace_on) est_trace.push_back(e);
+      est_beats++;
+      if (est_sop === 1'b1 && sop_cycles.size() > 0 && !lenient) begin
+        if (e - sop_cycles[0] < latency_min) latency_min = e - sop_cycles[0];
+        if (e - sop_cycles[0] > latency_max) latency_max = e - sop_cycles[0];
+        void'(sop_cycles.pop_front());
+      end
+      if (held) fail("est_valid high while the compute domain is in reset");
+      if (model.est_queue.size() > 0 && model.est_queue[0].due == e) begin
+        item = model.est_queue.pop_front();
+        if (est_sop !== (item.beat == 0))
+          fail($sformatf("est_sop %b on port %0d beat %0d", est_sop, item.burst.port, item.beat));
+        if (est_port !== item.burst.port[7:0])
+          fail($sformatf("est_port %h, expected %h (beat %0d)", est_port, item.burst.port, item.beat));
+        settle_item(item, est_data, 1);
+      end else begin
+        fail($sformatf("estimate of port %h that no accepted beat explains", est_port));
+      end
+      est_port_known = 1;
+      est_port_last = est_port;
+      est_data_known = 1;
+      est_data_last = est_data;
+    end else if (est_valid !== 1'b0) begin
+      // before the first reset has acted outputs may still be unknown
+      if (!lenient) fail("est_valid unknown");
+    end else begin
+      if (model.est_queue.size() > 0 && model.est_queue[0].due == e) begin
+        item = model.est_queue.pop_front();
+        if (!item.optional) fail($sformatf("estimate of port %0d beat %0d missing", item.burst.port, item.beat));
+        settle_item(item, '0, 0);
+      end
+      if (!lenient) begin
+        if (est_sop !== 1'b0) fail("est_sop high without est_valid");
+        if (est_port_known && est_port !== est_port_last) fail("est_port changed without est_valid");
+        if (est_data_known && est_data !== est_data_last) fail("est_data changed without est_valid");
+      end
+    end
+  endfunction
+
+  function automatic void check_credits(bit lenient, bit held);
+    longint e;
+    longint delay;
+    che_credit_item keep [$];
+    e = cycle;
+    if (ls_credit_valid === 1'b1) begin
+      if (held) fail("ls_credit_valid high while the compute domain is in reset");
+      if (!model.credit_seen(int'(ls_credit_port), e, delay)) begin
+        fail($sformatf("credit of port %0d that no completed burst explains", ls_credit_port));
+      end else begin
+        credits_seen++;
+        if (delay > credit_delay_max) credit_delay_max = delay;
+      end
+      credit_port_known = 1;
+      credit_port_last = ls_credit_port;
+    end else if (ls_credit_valid !== 1'b0) begin
+      if (!lenient) fail("ls_credit_valid unknown");
+    end else if (!lenient && credit_port_known && ls_credit_port !== credit_port_last) begin
+      fail("ls_credit_port changed without ls_credit_valid");
+    end
+    foreach (model.credit_queue[i]) begin
+      if (e > model.credit_queue[i].deadline) begin
+        if (!model.credit_queue[i].optional)
+          fail($sformatf("credit of port %0d not back within %0d cycles of its last estimate",
+                         model.credit_queue[i].port, CREDIT_LIMIT));
+      end else begin
+        keep.push_back(model.credit_queue[i]);
+      end
+    end
+    model.credit_queue = keep;
+  endfunction
+
+  function automatic void check_outputs();
+    longint e;
+    bit lenient;
+    bit held;
+    e = cycle;
+    lenient = (e >= reset_edge && e <= reset_edge + 1);
+    held = (e >= reset_edge + 2) && !ready_after_release;
+
+    if (scan_out !== '0) fail("scan_out not zero in functional mode");
+
+    if (held) begin
+      if (e == reset_edge + 2) begin
+        est_port_known = 1;
+        est_port_last = 8'h00;
+        est_data_known = 0;
+        credit_port_known = !$isunknown(ls_credit_port);
+        credit_port_last = ls_credit_port;
+      end
+      if (release_edge < 0 || e < release_edge) begin
+        if (ls_ready !== 1'b0) fail("ls_ready not low while rst_n is asserted");
+      end else if (ls_ready === 1'b1) begin
+        ready_after_release = 1;
+        ready_rise = e;
+      end else if (ls_ready !== 1'b0) begin
+        fail("ls_ready unknown after reset");
+      end else if (e >= release_edge + 5) begin
+        fail("ls_ready still low 6 cycles after rst_n was released");
+      end
+    end else if (!lenient && ls_ready !== 1'b1) begin
+      fail("ls_ready fell outside a compute reset");
+    end
+
+    check_estimates(lenient, held && !ready_after_release);
+    check_credits(lenient, held && !ready_after_release);
+
+    if (current != null) activity++;
+    else if (model.est_queue.size() > 0 || model.credit_queue.size() > 0 || model.in_burst) activity++;
+    if (model.errors != model_errors_seen) begin
+      model_errors_seen = model.errors;
+      fail($sformatf("model: %s", model.last_error));
+    end
+  endfunction
+
+  // rst_n changes here, after the checks of the cycle and before the next beat
+  int reset_request;
+  bit powered;
+
+  always @(negedge clk) begin
+    if (model != null) begin
+      // outputs before the power-up reset has acted are not judged
+      if (cycle >= reset_edge + 2) powered = 1;
+      if (powered) check_outputs();
+      if (reset_request == 1) begin
+        rst_n = 1'b0;
+        reset_edge = cycle + 1;
+        release_edge = -1;
+        ready_after_release = 0;
+        stream_blocked = 1;
+        sop_cycles.delete();
+        model.compute_reset(reset_edge);
+        info($sformatf("rst_n asserted for edge %0d", reset_edge));
+      end else if (reset_request == 2) begin
+        rst_n = 1'b1;
+        release_edge = cycle + 1;
+        info($sformatf("rst_n released for edge %0d", release_edge));
+      end
+      reset_request = 0;
+      drive_stream();
+    end
+  end
+
+  task automatic assert_compute_reset();
+    reset_request = 1;
+    while (reset_request != 0) @(posedge clk);
+  endtask
+
+  task automatic release_compute_reset();
+    reset_request = 2;
+    while (reset_request != 0) @(posedge clk);
+  endtask
+
+  task automatic wait_ready();
+    int guard;
+    guard = 0;
+    while (!ready_after_release) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 200) begin
+        fail("ls_ready never rose after reset");
+        return;
+      end
+    end
+  endtask
+
+  // ahb master
+
+  che_transfer ahb_queue [$];
+  che_transfer address_phase;
+  che_transfer data_phase;
+  bit address_taken;
+  bit first_error_cycle;
+  int hreset_request;
+  int reset_probe;
+  longint hreset_release;
+  bit junk_ahb;
+  int other_wait_left;
+  longint transfers_done;
+
+  function automatic void drive_ahb_idle();
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hburst = 3'b000;
+    if (junk_ahb) begin
+      case (ahb_rng.range(0, 3))
+        0: begin
+          hsel = 1'b1;
+          htrans = 2'b00;
+        end
+        1: begin
+          hsel = 1'b1;
+          htrans = 2'b01;
+          hburst = 3'b001;
+        end
+        2: begin
+          hsel = 1'b0;
+          htrans = 2'b10;
+        end
+        default: ;
+      endcase
+      haddr = ahb_rng.word();
+      hwrite = ahb_rng.chance(50);
+      hsize = ahb_rng.word();
+      hprot = ahb_rng.word();
+    end
+  endfunction
+
+  function automatic void drive_address(che_transfer t);
+    hsel = 1'b1;
+    haddr = t.address;
+    htrans = t.trans;
+    hwrite = t.write;
+    hsize = t.size;
+    hburst = junk_ahb ? ahb_rng.word() : 3'b000;
+    hprot = junk_ahb ? ahb_rng.word() : 4'b0011;
+  endfunction
+
+  function automatic void begin_transfer(che_transfer t);
+    t.taken = 1;
+    t.start = cycle;
+    t.start_hclk = hcycle + 1;
+    t.busy_mark = activity;
+    if (t.write && t.expect_error < 0)
+      t.model_response = (model.ahb_write_start(t.address, t.size, t.data, t.start) == AHB_ERROR) ? 1 : 0;
+  endfunction
+
+  function automatic void end_transfer(che_transfer t, logic response, logic [31:0] data);
+    logic [31:0] value [$];
+    bit checkable;
+    bit expected_error;
+    bit quiet;
+    che_resp_t read_response;
+    t.complete = 1;
+    t.done = cycle;
+    t.error = response;
+    t.rdata = data;
+    transfers_done++;
+    quiet = t.busy_mark == activity && model.est_queue.size() == 0 && model.credit_queue.size() == 0;
+    if (nominal_clocks && quiet && t.waits > 40)
+      fail($sformatf("access to %h took %0d wait states with the memories free", t.address, t.waits));
+    if (t.write) begin
+      expected_error = (t.expect_error >= 0) ? t.expect_error[0] : t.model_response[0];
+      if (response !== expected_error)
+        fail($sformatf("write %h to %h: hresp %b, expected %b", t.data, t.address, response, expected_error));
+      else if (t.model_response == 0) model.ahb_write_end(t.done);
+      return;
+    end
+    // an access that meets a compute reset may end either way, and an OKAY read is still checked
+    if (t.expect_error == 2 && response === 1'b1) return;
+    if (t.expect_error == 0 || t.expect_error == 1) begin
+      if (response !== t.expect_error[0])
+        fail($sformatf("read of %h: hresp %b, expected %b", t.address, response, t.expect_error[0]));
+      return;
+    end
+    read_response = model.ahb_read(t.address, t.size, t.start, t.done, value, checkable);
+    if (response !== (read_response == AHB_ERROR)) begin
+      fail($sformatf("read of %h: hresp %b, expected %b", t.address, response, read_response == AHB_ERROR));
+      return;
+    end
+    if (read_response == AHB_ERROR) return;
+    if (!checkable) begin
+      fail($sformatf("bench: read of %h, which holds nothing known", t.address));
+      return;
+    end
+    checkable = 0;
+    foreach (value[c]) if (data === value[c]) checkable = 1;
+    if (!checkable) begin
+      fail($sformatf("read of %h returned %h, expected %h%s", t.address, data, value[0],
+                     (value.size() > 1) ? " or a later version" : ""));
+      return;
+    end
+    if (value.size() > 1)
+      info($sformatf("read of %h while its row changed returned the %s version", t.address,
+                     (data === value[value.size() - 1]) ? "newer" : "older"));
+    model.read_returned(t.address, data);
+  endfunction
+
+  function automatic void abort_transfers();
+    if (address_phase != null) address_phase.aborted = 1;
+    if (data_phase != null) data_phase.aborted = 1;
+    address_phase = null;
+    data_phase = null;
+    address_taken = 0;
+    first_error_cycle = 0;
+  endfunction
+
+  function automatic void ahb_step();
+    logic ready;
+    logic response;
+    logic [31:0] data;
+
+    // hresetn, asserted and released on the falling edge so that the rising edge samples it
+    if (hreset_request > 0) begin
+      if (hresetn === 1'b1) begin
+        hresetn = 1'b0;
+        abort_transfers();
+        model.ahb_reset();
+      end else if (hreset_edges > 0 && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+        fail("hreadyout low or hresp high while hresetn is asserted");
+      end
+      hreset_request--;
+      drive_ahb_idle();
+
+      // an address phase offered while hresetn is low must not be taken
+      if (reset_probe >= 0) begin
+        hsel = 1'b1;
+        htrans = 2'b10;
+        hwrite = 1'b1;
+        hsize = 3'd2;
+        haddr = reset_probe[15:0];
+        hwdata = ahb_rng.word();
+      end
+      return;
+    end
+    if (hresetn !== 1'b1) begin
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("hreadyout low or hresp high while hresetn is asserted");
+      hresetn = 1'b1;
+      hreset_release = hcycle + 1;
+    end
+
+    if (address_taken) begin
+      data_phase = address_phase;
+      address_phase = null;
+      address_taken = 0;
+      first_error_cycle = 0;
+      hwdata = data_phase.write ? data_phase.data : ahb_rng.word();
+    end
+
+    ready = hreadyout;
+    response = hresp;
+    data = hrdata;
+    if (data_phase != null) begin
+      if (ready === 1'b1) begin
+        if (response === 1'b1 && !first_error_cycle) fail($sformatf("one-cycle ERROR response at %h", data_phase.address));
+        if (response === 1'b0 && first_error_cycle) fail($sformatf("ERROR response at %h not completed", data_phase.address));
+        end_transfer(data_phase, response, data);
+        data_phase = null;
+      end else if (ready === 1'b0) begin
+        data_phase.waits++;
+        if (response === 1'b1) begin
+          if (first_error_cycle) fail($sformatf("ERROR response at %h longer than two cycles", data_phase.address));
+          first_error_cycle = 1;
+        end else if (response !== 1'b0) begin
+          fail("hresp unknown");
+        end
+        if (data_phase.waits > 3000) begin
+          fail($sformatf("access to %h never completed", data_phase.address));
+          data_phase.aborted = 1;
+          data_phase = null;
+        end
+      end else begin
+        fail("hreadyout unknown");
+      end
+    end else if (ready !== 1'b1 || response !== 1'b0) begin
+      fail("hreadyout low or hresp high with no access in its data phase");
+    end
+
+    if (address_phase == null) begin
+      if (ahb_queue.size() > 0) begin
+        address_phase = ahb_queue.pop_front();
+        other_wait_left = address_phase.hold;
+      end
+    end
+    if (address_phase != null) drive_address(address_phase);
+    else drive_ahb_idle();
+    other_wait = (other_wait_left > 0);
+    if (other_wait_left > 0) other_wait_left--;
+    if (address_phase != null) begin
+      if (ready === 1'b1 && !other_wait) begin
+        address_taken = 1;
+        begin_transfer(address_phase);
+      end
+    end
+  endfunction
+
+  always @(negedge hclk) begin
+    if (model != null) ahb_step();
+  end
+
+  // transfers, whole rows and sets
+
+  // transfers are made here because Verilator 5.046 passes a call among new's arguments as zero
+  function automatic che_transfer write_of(logic [15:0] address, logic [31:0] data, logic [2:0] size = 3'd2);
+    che_transfer t;
+    t = new(1, address, data, size);
+    return t;
+  endfunction
+
+  function automatic che_transfer read_of(logic [15:0] address, logic [2:0] size = 3'd2);
+    che_transfer t;
+    t = new(0, address, 32'h0, size);
+    return t;
+  endfunction
+
+  task automatic run_transfers(che_transfer list [$]);
+    bit busy;
+    foreach (list[i]) ahb_queue.push_back(list[i]);
+    do begin
+      @(negedge hclk);
+      busy = 0;
+      foreach (list[i]) if (!list[i].complete && !list[i].aborted) busy = 1;
+    end while (busy);
+  endtask
+
+  task automatic write_word(logic [15:0] address, logic [31:0] data, int expect_error = -1);
+    che_transfer t;
+    che_transfer list [$];
+    t = write_of(address, data);
+    if (expect_error >= 0) t.expect_error = expect_error;
+    list.push_back(t);
+    run_transfers(list);
+  endtask
+
+  task automatic read_word(logic [15:0] address, output logic [31:0] data, input int expect_error = -1);
+    che_transfer t;
+    che_transfer list [$];
+    t = read_of(address);
+    if (expect_error >= 0) t.expect_error = expect_error;
+    list.push_back(t);
+    run_transfers(list);
+    data = t.rdata;
+  endtask
+
+  task automatic check_word(logic [15:0] address);
+    logic [31:0] data;
+    read_word(address, data);
+  endtask
+
+  function automatic logic [15:0] coef_address(int v, int set, int half);
+    return 16'h4000 + 16'(v * 'h400 + set * 8 + half * 4);
+  endfunction
+
+  function automatic logic [15:0] row_address(int port, int word);
+    return 16'h8000 + 16'(port * 16 + word * 4);
+  endfunction
+
+  task automatic load_set(int set, set_kind_t kind);
+    logic [63:0] word;
+    che_transfer list [$];
+    che_transfer t;
+    for (int v = 0; v < VARIANTS; v++) begin
+      word = set_word(kind, v, 5, rng);
+      t = write_of(coef_address(v, set, 0), word[31:0]);
+      list.push_back(t);
+      t = write_of(coef_address(v, set, 1), word[63:32]);
+      list.push_back(t);
+    end
+    run_transfers(list);
+  endtask
+
+  task automatic load_word(int v, int set, logic [63:0] word);
+    che_transfer list [$];
+    che_transfer t;
+    t = write_of(coef_address(v, set, 0), word[31:0]);
+    list.push_back(t);
+    t = write_of(coef_address(v, set, 1), word[63:32]);
+    list.push_back(t);
+    run_transfers(list);
+  endtask
+
+  task automatic read_set_word(int v, int set);
+    che_transfer list [$];
+    che_transfer t;
+    t = read_of(coef_address(v, set, 0));
+    list.push_back(t);
+    t = read_of(coef_address(v, set, 1));
+    list.push_back(t);
+    run_transfers(list);
+  endtask
+
+  task automatic write_row(int port, logic [127:0] row);
+    che_transfer list [$];
+    che_transfer t;
+    for (int q = 0; q < 4; q++) begin
+      t = write_of(row_address(port, q), row[32 * q +: 32]);
+      list.push_back(t);
+    end
+    run_transfers(list);
+  endtask
+
+  // rows that the run never wrote hold nothing known and are left out
+  task automatic read_known_row(int port);
+    if (model.rows[port].known()) read_row(port);
+  endtask
+
+  task automatic read_row(int port);
+    che_transfer list [$];
+    che_transfer t;
+    for (int q = 0; q < 4; q++) begin
+      t = read_of(row_address(port, q));
+      list.push_back(t);
+    end
+    run_transfers(list);
+  endtask
+
+  function automatic logic [127:0] random_row(int set);
+    che_fields_t f;
+    f.set = set;
+    f.p = longint'(rng.word() & 32'h0fff_ffff);
+    f.cr = longint'($signed(rng.word())) >>> 3;
+    f.ci = longint'($signed(rng.word())) >>> 3;
+    f.r = longint'(rng.word() & 32'h3fff_ffff);
+    return pack_row(f);
+  endfunction
+
+  task automatic check_status();
+    logic [31:0] data;
+    read_word(16'h000c, data);
+  endtask
+
+  task automatic clear_status(logic [3:0] bits);
+    write_word(16'h000c, {28'h0, bits});
+  endtask
+
+  // stream tasks
+
+  function automatic che_plan plan(int port, int nsc, data_kind_t kind = DATA_CHANNEL, int gap = 0);
+    che_plan p;
+    p = new(port, nsc, kind, gap);
+    return p;
+  endfunction
+
+  task automatic send(che_plan p);
+    plans.push_back(p);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_started(che_plan p, int beats = 0);
+    while (!p.finished && !(p.started && cycle + 1 - p.first_cycle >= beats)) @(negedge clk);
+  endtask
+
+  task automatic wait_finished(che_plan p);
+    while (!p.finished) @(negedge clk);
+  endtask
+
+  function automatic bit stream_busy();
+    if (current != null) return 1;
+    return plans.size() > 0 || model.in_burst || model.est_queue.size() > 0 || model.credit_queue.size() > 0;
+  endfunction
+
+  function automatic bit ahb_busy();
+    if (address_phase != null) return 1;
+    if (data_phase != null) return 1;
+    return ahb_queue.size() > 0;
+  endfunction
+
+  task automatic wait_drained(int limit = 200000);
+    int guard;
+    guard = 0;
+    while (stream_busy()) begin
+      @(negedge clk);
+      guard++;
+      if (guard > limit) begin
+        fail("stream did not drain");
+        return;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // credit of a port back, as the upstream sees it
+  task automatic wait_credit(int port);
+    int guard;
+    guard = 0;
+    while (model.outstanding[port]) begin
+      @(negedge clk);
+      guard++;
+      if (guard > 20000) begin
+        fail($sformatf("credit of port %0d never came", port));
+        return;
+      end
+    end
+  endtask
+
+  // run start and end
+
+  task automatic start_run();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    ls_valid = 1'b0;
+    ls_sop = 1'b0;
+    ls_port = '0;
+    ls_nsc = '0;
+    ls_init = 1'b0;
+    ls_data = '0;
+    hsel = 1'b0;
+    haddr = '0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hburst = 3'b000;
+    hprot = 4'b0011;
+    hwdata = '0;
+    other_wait = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    model = new(5);
+    reset_request = 0;
+    powered = 0;
+    reset_edge = 1;
+    release_edge = -1;
+    ready_after_release = 0;
+    stream_blocked = 1;
+    hreset_request = 6;
+    reset_probe = -1;
+    repeat (12) @(posedge clk);
+    release_compute_reset();
+    wait_ready();
+    while (hreset_request > 0 || hresetn !== 1'b1) @(negedge hclk);
+  endtask
+
+  task automatic end_run();
+    wait_drained();
+    while (ahb_busy()) @(negedge hclk);
+    check_status();
+    wait_cycles(8);
+    if (latency_max >= 0) $display("FIGURE latency_cycles %0d", latency_max);
+    if (credits_seen > 0) $display("FIGURE credit_cycles %0d", credit_delay_max);
+    info($sformatf("sets used: %s", model.sets_used()));
+    if (beats_in_doubt > 0)
+      info($sformatf("%0d estimate beats met a coefficient write, %0d of them with the new word only", beats_in_doubt,
+                     beats_in_doubt_new));
+    info($sformatf("%0d bursts accepted, %0d completed, %0d estimate beats, %0d credits, %0d errors flagged, %0d ahb transfers",
+                   model.accepted_bursts, model.completed_bursts, est_beats, credits_seen, model.error_events,
+                   transfers_done));
+    if (latency_min != latency_max && latency_max >= 0)
+      fail($sformatf("latency from %0d to %0d cycles", latency_min, latency_max));
+    if (failures == 0 && model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d failures)", failures);
+      $error("che_top_tb: %0d failures", failures);
+    end
+    $finish;
+  endtask
+
+  // tests
+
+  localparam logic [15:0] ADDRESS_ID = 16'h0000;
+  localparam logic [15:0] ADDRESS_WEIGHT = 16'h0004;
+  localparam logic [15:0] ADDRESS_DEFAULT = 16'h0008;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h000c;
+
+  function automatic logic [15:0] ds_address(int i);
+    return 16'h0040 + 16'(4 * i);
+  endfunction
+
+  function automatic logic [15:0] snr_address(int j);
+    return 16'h0080 + 16'(4 * j);
+  endfunction
+
+  // traffic on a pool of ports while a test works the ahb port
+  bit feeding;
+  int feed_ports [$];
+  int feed_nsc_low;
+  int feed_nsc_high;
+
+  task automatic feeder();
+    che_plan p;
+    int port;
+    while (feeding) begin
+      if (plans.size() < 2) begin
+        port = feed_ports[rng.range(0, feed_ports.size() - 1)];
+        p = plan(port, rng.range(feed_nsc_low, feed_nsc_high));
+        p.amplitude = rng.range(2000, 20000);
+        p.noise = rng.range(50, 3000);
+        send(p);
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic start_feeder(int ports [$], int low, int high);
+    feed_ports = ports;
+    feed_nsc_low = low;
+    feed_nsc_high = high;
+    feeding = 1;
+    fork
+      feeder();
+    join_none
+  endtask
+
+  task automatic stop_feeder();
+    feeding = 0;
+    @(negedge clk);
+  endtask
+
+  // the next burst of port to end, from the upstream's side
+  task automatic wait_burst_end(int port);
+    che_plan found;
+    found = null;
+    while (found == null) begin
+      foreach (history_plans[i])
+        if (history_plans[i].port == port && !history_plans[i].finished) found = history_plans[i];
+      if (found == null) @(negedge clk);
+    end
+    wait_finished(found);
+  endtask
+
+  // workload of four comb offsets at two ports each, back to back
+
+  task automatic test_workload();
+    int ports [8];
+    int sizes [8];
+    int noise [8];
+    che_plan p;
+    longint first;
+    longint last;
+    longint count;
+    ports = '{0, 1, 64, 65, 128, 129, 192, 193};
+    sizes = '{96, 48, 136, 24, 68, 102, 34, 80};
+    noise = '{150, 2400, 400, 1600, 80, 3000, 800, 1200};
+    write_word(ADDRESS_DEFAULT, 32'd3);
+    write_word(ds_address(0), 32'd64500);
+    write_word(snr_address(6), 32'd20000);
+    load_set(3, SET_SMOOTH);
+    load_set(6, SET_SMOOTH);
+    load_set(7, SET_SHARP);
+    load_set(14, SET_SMOOTH);
+    load_set(15, SET_SHARP);
+    trace_on = 1;
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        p = plan(ports[i], sizes[(i + round) % 8]);
+        p.amplitude = 5000 + 2000 * i;
+        p.noise = noise[(i + 3 * round) % 8];
+        p.init = (round == 2 && i == 3);
+        send(p);
+      end
+    end
+    wait_drained();
+    trace_on = 0;
+
+    // steady state from the second burst's first estimate to the second last burst's last one
+    first = history_plans[1].first_cycle + LATENCY;
+    last = history_plans[history_plans.size() - 2].last_cycle + LATENCY;
+    count = 0;
+    foreach (est_trace[i]) if (est_trace[i] >= first && est_trace[i] <= last) count++;
+    $display("FIGURE estimates_per_kcycle %0d", (16 * 1000 * count) / (last - first + 1));
+    $display("FIGURE steady_start_ns %0d", longint'((real'(first) - 0.5) * clk_period));
+    $display("FIGURE steady_end_ns %0d", longint'((real'(last) - 0.5) * clk_period));
+    foreach (ports[i]) read_row(ports[i]);
+  endtask
+
+  // rst_n alone in mid-burst, then a burst in the first cycle that ls_ready is high
+
+  task automatic test_reset_stream();
+    che_plan p;
+    che_plan cut;
+    che_transfer t;
+    che_transfer list [$];
+    write_word(ADDRESS_DEFAULT, 32'd5);
+    write_word(ADDRESS_WEIGHT, 32'd6);
+    write_word(snr_address(6), 32'hffff);
+    write_word(ds_address(14), 32'd1);
+    load_set(0, SET_SMOOTH);
+    load_set(5, SET_SHARP);
+    load_set(6, SET_RANDOM);
+    load_set(7, SET_SMOOTH);
+    load_set(14, SET_SHARP);
+    load_set(15, SET_SMOOTH);
+    for (int round = 0; round < 2; round++)
+      for (int port = 10; port <= 12; port++) send(plan(port, 12 + 10 * (port - 10) + round));
+    wait_drained();
+
+    // a row staged in part, which the reset must drop
+    write_word(row_address(200, 0), rng.word());
+    write_word(row_address(200, 1), rng.word());
+    write_word(row_address(200, 2), rng.word());
+
+    // port 11's update is under way when the reset cuts port 12's burst
+    p = plan(11, 12);
+    send(p);
+    cut = plan(12, 300, DATA_FULL);
+    send(cut);
+    wait_started(cut, 20);
+    junk_offer = 1;
+    junk_idle = 1;
+
+    // a read already on its way to the compute domain when the reset comes, held there by the stream's
+    // reads of the same memory
+    t = read_of(coef_address(2, model.active.set, 0));
+    t.expect_error = 2;
+    ahb_queue.push_back(t);
+    while (!(t.taken && data_phase == t && t.waits >= 2) && !t.complete) @(posedge hclk);
+    if (t.complete) fail("bench: read done before rst_n");
+    assert_compute_reset();
+    while (!t.complete) @(negedge hclk);
+    info($sformatf("read met by the compute reset ended with %s", t.error ? "ERROR" : "OKAY"));
+    wait_cycles(24);
+
+    // accesses while the compute domain is in reset end with ERROR
+    t = read_of(ADDRESS_ID);
+    t.expect_error = 1;
+    list.push_back(t);
+    t = write_of(ADDRESS_WEIGHT, 32'd7);
+    t.expect_error = 1;
+    list.push_back(t);
+    t = read_of(row_address(10, 0));
+    t.expect_error = 1;
+    list.push_back(t);
+    run_transfers(list);
+    wait_cycles(4);
+
+    p = plan(11, 40, DATA_FULL);
+    send(p);
+    release_compute_reset();
+    wait_ready();
+    wait_started(p, 1);
+    if (p.first_cycle != ready_rise + 1)
+      fail($sformatf("bench: first burst after reset at edge %0d, ls_ready rose after edge %0d", p.first_cycle, ready_rise));
+    if (cut.finished && cut.last_cycle >= 0) fail("bench: the burst that the reset should cut was sent whole");
+    junk_offer = 0;
+    wait_drained();
+
+    // registers are back at their reset values and the staged words are gone
+    check_word(ADDRESS_WEIGHT);
+    check_word(ADDRESS_DEFAULT);
+    check_word(snr_address(6));
+    check_word(ds_address(14));
+    check_status();
+    write_word(row_address(200, 3), rng.word());
+    read_row(11);
+
+    // every port lost its history, so the default set is back for them
+    send(plan(10, 30));
+    send(plan(12, 25));
+    send(plan(11, 12));
+    wait_drained();
+    read_row(10);
+    read_row(12);
+    read_row(11);
+  endtask
+
+  // hresetn alone with an access in flight; new accesses at the release edge
+
+  task automatic cut_access(che_transfer victim, int delay, che_transfer following [$]);
+    bit busy;
+    ahb_queue.push_back(victim);
+    while (!victim.complete && !(victim.taken && data_phase == victim && victim.waits >= delay)) @(posedge hclk);
+    if (victim.complete) begin
+      fail($sformatf("bench: access to %h ended before hresetn", victim.address));
+      return;
+    end
+    hreset_request = 5;
+    foreach (following[i]) ahb_queue.push_back(following[i]);
+    do begin
+      @(negedge hclk);
+      busy = 0;
+      foreach (following[i]) if (!following[i].complete && !following[i].aborted) busy = 1;
+    end while (busy);
+    if (!victim.aborted) fail("bench: access not cut by hresetn");
+    if (following[0].start_hclk != hreset_release)
+      fail($sformatf("bench: first access after hresetn taken at hclk %0d, released at %0d", following[0].start_hclk,
+                     hreset_release));
+  endtask
+
+  // one of two values, as a cut write leaves a coefficient word
+  task automatic settle_word(int v, int set, logic [63:0] old_value, logic [63:0] new_value);
+    che_transfer list [$];
+    che_transfer t;
+    logic [63:0] seen;
+    for (int h = 0; h < 2; h++) begin
+      t = read_of(coef_address(v, set, h));
+      t.expect_error = 0;
+      list.push_back(t);
+    end
+    run_transfers(list);
+    seen = {list[1].rdata, list[0].rdata};
+    if (seen !== old_value && seen !== new_value)
+      fail($sformatf("coefficient word after a cut write is %h, neither %h nor %h", seen, old_value, new_value));
+    info($sformatf("cut coefficient write %s", (seen === new_value) ? "done" : "not done"));
+    model.settle_coef(v, set, seen);
+  endtask
+
+  task automatic settle_row(int port, logic [127:0] old_value, logic [127:0] new_value);
+    che_transfer list [$];
+    che_transfer t;
+    logic [127:0] seen;
+    for (int q = 0; q < 4; q++) begin
+      t = read_of(row_address(port, q));
+      t.expect_error = 0;
+      list.push_back(t);
+    end
+    run_transfers(list);
+    seen = {list[3].rdata, list[2].rdata, list[1].rdata, list[0].rdata};
+    if (seen !== old_value && seen !== new_value)
+      fail($sformatf("row %0d after a cut write is %h, neither %h nor %h", port, seen, old_value, new_value));
+    info($sformatf("cut row write %s", (seen === new_value) ? "done" : "not done"));
+    model.settle_row(port, seen);
+  endtask
+
+  task automatic test_reset_ahb();
+    int pool [$];
+    logic [63:0] old_value;
+    logic [63:0] new_value;
+    logic [127:0] row_before;
+    logic [127:0] row_after;
+    che_transfer victim;
+    che_transfer list [$];
+    che_transfer t;
+    write_word(ADDRESS_DEFAULT, 32'd2);
+    load_set(2, SET_SMOOTH);
+    load_set(7, SET_SHARP);
+    old_value = set_word(SET_RANDOM, 1, 5, rng);
+    load_word(1, 90, old_value);
+    row_before = random_row(7);
+    write_row(150, row_before);
+    pool = '{30, 31, 32, 33};
+    start_feeder(pool, 12, 80);
+    wait_cycles(100);
+
+    // a coefficient word's last half cut as it enters its data phase
+    new_value = set_word(SET_RANDOM, 1, 5, rng);
+    write_word(coef_address(1, 90, 0), new_value[31:0]);
+    victim = write_of(coef_address(1, 90, 1), new_value[63:32]);
+    list.delete();
+    t = write_of(coef_address(3, 92, 0), 32'h0123_4567);
+    list.push_back(t);
+    t = read_of(ADDRESS_ID);
+    list.push_back(t);
+    cut_access(victim, 0, list);
+    write_word(coef_address(3, 92, 1), 32'h0089_abcd);
+    read_set_word(3, 92);
+    settle_word(1, 90, old_value, new_value);
+
+    // a statistics row's last word cut one cycle into its data phase
+    row_after = random_row(2);
+    for (int q = 0; q < 3; q++) write_word(row_address(150, q), row_after[32 * q +: 32]);
+    victim = write_of(row_address(150, 3), row_after[127:96]);
+    list.delete();
+    t = write_of(coef_address(3, 93, 0), 32'h7654_3210);
+    list.push_back(t);
+    t = read_of(ADDRESS_WEIGHT);
+    list.push_back(t);
+    cut_access(victim, 1, list);
+    write_word(coef_address(3, 93, 1), 32'h0fed_cba9);
+    read_set_word(3, 93);
+    settle_row(150, row_before, row_after);
+
+    // a read cut two cycles in; the staged halves and words it leaves behind are dropped, and a write
+    // offered while hresetn is low stages nothing
+    reset_probe = coef_address(0, 95, 0);
+    write_word(coef_address(0, 94, 0), rng.word());
+    for (int q = 0; q < 3; q++) write_word(row_address(151, q), rng.word());
+    victim = read_of(ADDRESS_ID);
+    list.delete();
+    t = write_of(coef_address(0, 94, 1), rng.word());
+    list.push_back(t);
+    t = read_of(ADDRESS_DEFAULT);
+    list.push_back(t);
+    cut_access(victim, 2, list);
+    reset_probe = -1;
+    if (list[0].error !== 1'b1) fail("coefficient half staged before hresetn was still there after it");
+    write_word(coef_address(0, 95, 1), rng.word());
+    write_word(row_address(151, 3), rng.word());
+    read_row(150);
+
+    stop_feeder();
+    wait_drained();
+    foreach (pool[i]) read_known_row(pool[i]);
+  endtask
+
+  // ahb loads, reads and writes while the stream runs
+
+  task automatic test_ahb_traffic();
+    int pool [$];
+    che_plan p;
+    che_transfer list [$];
+    che_transfer t;
+    logic [15:0] unmapped [$];
+    logic [31:0] data;
+    int set;
+    int v;
+
+    // fields, read-only bits and errors, before traffic
+    write_word(ADDRESS_WEIGHT, 32'hffff_fff2);
+    check_word(ADDRESS_WEIGHT);
+    write_word(ADDRESS_DEFAULT, 32'hffff_ff81);
+    check_word(ADDRESS_DEFAULT);
+    write_word(ds_address(3), 32'hbeef_0000);
+    check_word(ds_address(3));
+    write_word(snr_address(2), 32'h1234_0000);
+    check_word(snr_address(2));
+    write_word(ADDRESS_ID, 32'h0);
+    check_word(ADDRESS_ID);
+    write_word(ADDRESS_STATUS, 32'hffff_ffff);
+    check_status();
+    list.delete();
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      t = write_of(ADDRESS_WEIGHT, 32'd5, size[2:0]);
+      list.push_back(t);
+      t = read_of(ADDRESS_ID, size[2:0]);
+      list.push_back(t);
+    end
+    unmapped = '{16'h0002, 16'h0006, 16'h4001, 16'h8003, 16'h0010, 16'h003c, 16'h007c, 16'h009c, 16'h3ffc,
+                 16'h5400, 16'h5ffc, 16'h6000, 16'h7ffc, 16'h9000, 16'hfffc};
+    foreach (unmapped[i]) begin
+      t = (i % 2) ? write_of(unmapped[i], rng.word()) : read_of(unmapped[i]);
+      list.push_back(t);
+    end
+    run_transfers(list);
+    check_word(ADDRESS_WEIGHT);
+
+    load_set(1, SET_SMOOTH);
+    load_set(7, SET_SMOOTH);
+    write_row(30, random_row(1));
+    pool = '{20, 21, 22, 23, 24, 25, 30};
+    junk_ahb = 1;
+    start_feeder(pool, 24, 120);
+
+    // loads and read-back during traffic
+    load_set(2, SET_SHARP);
+    for (int v = 0; v < VARIANTS; v++) read_set_word(v, 2);
+
+    // words of the set in use, rewritten under the stream
+    for (int i = 0; i < 3; i++) begin
+      while (!model.in_burst) @(negedge clk);
+      set = model.active.set;
+      v = (i == 0) ? 2 : (i == 1) ? 1 : 3;
+      load_word(v, set, set_word(SET_SHARP, v, 5, rng));
+      read_set_word(v, set);
+      wait_cycles(100);
+    end
+
+    // a row read while its port's update runs
+    p = plan(21, 24);
+    send(p);
+    p = plan(21, 30);
+    send(p);
+    wait_finished(p);
+    wait_cycles(10);
+    read_row(21);
+
+    // a row written early in its port's burst is what the update averages
+    p = plan(22, 200);
+    send(p);
+    wait_started(p, 10);
+    write_row(22, random_row(7));
+
+    // rows written in part; the rows hold known values first, so a failed last word must leave them
+    write_row(110, random_row(1));
+    write_row(111, random_row(2));
+    load_word(1, 3, set_word(SET_RANDOM, 1, 5, rng));
+    write_word(coef_address(1, 3, 1), rng.word());
+    read_set_word(1, 3);
+    write_word(row_address(110, 0), rng.word());
+    write_word(row_address(110, 1), rng.word());
+    write_word(row_address(110, 3), rng.word());
+    for (int q = 0; q < 3; q++) write_word(row_address(111, q), rng.word());
+    write_word(row_address(112, 0), rng.word());
+    write_word(row_address(111, 3), rng.word());
+    write_row(112, random_row(5));
+    read_row(112);
+    write_word(row_address(113, 2), rng.word());
+    write_word(row_address(113, 0), rng.word());
+    write_word(row_address(113, 1), rng.word());
+    write_word(row_address(113, 0), rng.word());
+    write_word(row_address(113, 3), rng.word());
+    read_row(113);
+    write_word(row_address(113, 3), rng.word());
+    write_word(coef_address(1, 3, 0), rng.word());
+    write_row(114, random_row(9));
+    write_word(coef_address(1, 3, 1), rng.word());
+    read_set_word(1, 3);
+    read_row(114);
+    read_row(111);
+    read_row(110);
+
+    // another subordinate holds hready low while this port's address phase waits
+    t = read_of(ADDRESS_WEIGHT);
+    t.hold = 3;
+    list.delete();
+    list.push_back(t);
+    t = write_of(coef_address(2, 3, 0), rng.word());
+    t.hold = 2;
+    list.push_back(t);
+    t = write_of(coef_address(2, 3, 1), rng.word());
+    list.push_back(t);
+    run_transfers(list);
+    read_set_word(2, 3);
+
+    // a row written while its port's update runs lands in either order, settled by a read after the credit
+    wait_burst_end(23);
+    port_locked[23] = 1;
+    wait_cycles(6);
+    write_row(23, random_row(7));
+    wait_credit(23);
+    wait_cycles(2);
+    read_row(23);
+    port_locked[23] = 0;
+
+    read_known_row(20);
+    stop_feeder();
+    junk_ahb = 0;
+    wait_drained();
+    foreach (pool[i]) read_known_row(pool[i]);
+    read_row(22);
+    read_word(ADDRESS_ID, data);
+  endtask
+
+  // isolated minimum bursts
+
+  task automatic test_min_bursts();
+    che_plan p;
+    data_kind_t kinds [4];
+    kinds = '{DATA_FULL, DATA_EXTREME, DATA_ODD, DATA_CHANNEL};
+    load_set(0, SET_RANDOM);
+    load_set(7, SET_RANDOM);
+    for (int i = 0; i < 24; i++) begin
+      p = plan(40 + i % 3, (i % 5 == 4) ? 12 + i % 3 : 12, kinds[i % 4], 24 + i % 7);
+      p.init = (i % 7 == 5);
+      send(p);
+    end
+    for (int i = 0; i < 4; i++) send(plan(43, 12, DATA_FULL, 0));
+
+    // short bursts back to back, so that headers meet the statistics updates of earlier bursts
+    for (int i = 0; i < 20; i++) send(plan(45 + i % 4, 12 + i % 4, DATA_CHANNEL, (i % 5 == 4) ? i % 3 : 0));
+    p = plan(44, 12, DATA_EXTREME, 40);
+    send(p);
+    wait_drained();
+    for (int port = 40; port <= 48; port++) read_row(port);
+  endtask
+
+  // full scale at nsc 816
+
+  task automatic test_full_scale();
+    che_plan p;
+    write_word(ADDRESS_WEIGHT, 32'd1);
+    load_set(20, SET_LOW);
+    load_set(21, SET_IDENTITY);
+    load_set(7, SET_HALF);
+
+    // every estimate at -32768 against inputs at 32767, for the largest P, Cr and R
+    write_word(ADDRESS_DEFAULT, 32'd20);
+    p = plan(50, 816, DATA_CONSTANT);
+    p.constant = 32'h7fff_7fff;
+    send(p);
+    wait_started(p, 1);
+
+    // a quarter turn a subcarrier passed through unchanged, for Ci near its largest
+    write_word(ADDRESS_DEFAULT, 32'd21);
+    p = plan(51, 816, DATA_ROTATE);
+    send(p);
+    wait_started(p, 1);
+
+    // odd inputs at half gain give a tie in every sum, averaged onto the full-scale row
+    p = plan(50, 816, DATA_ODD);
+    send(p);
+    wait_drained();
+    read_row(50);
+    read_row(51);
+  endtask
+
+  // ports without history, ls_init and the default set
+
+  task automatic test_default_set();
+    che_plan p;
+    write_word(ADDRESS_DEFAULT, 32'd9);
+    write_word(ADDRESS_WEIGHT, 32'd2);
+    load_set(9, SET_SMOOTH);
+    load_set(7, SET_SHARP);
+    load_set(12, SET_RANDOM);
+    load_set(33, SET_SMOOTH);
+    send(plan(60, 20));
+    send(plan(60, 24));
+    p = plan(60, 16);
+    p.init = 1;
+    send(p);
+    wait_drained();
+    read_row(60);
+    write_word(ADDRESS_DEFAULT, 32'd12);
+    check_word(ADDRESS_DEFAULT);
+    send(plan(61, 20, DATA_FULL));
+    p = plan(60, 28);
+    p.init = 1;
+    send(p);
+    wait_drained();
+    write_row(62, random_row(33));
+    write_row(63, random_row(33));
+    send(plan(62, 30));
+    p = plan(63, 14);
+    p.init = 1;
+    send(p);
+    send(plan(64, 12));
+    wait_drained();
+    for (int port = 60; port <= 64; port++) read_row(port);
+    send(plan(62, 18));
+    send(plan(63, 18));
+    send(plan(64, 18));
+    wait_drained();
+    for (int port = 62; port <= 64; port++) read_row(port);
+  endtask
+
+  // protocol errors
+
+  task automatic test_errors();
+    che_plan p;
+    load_set(0, SET_SMOOTH);
+    load_set(7, SET_SHARP);
+    junk_idle = 1;
+
+    // beats without a header are dropped without a flag
+    p = plan(69, 12);
+    p.headless = 1;
+    p.gap = 2;
+    send(p);
+    send(plan(69, 12));
+    wait_drained();
+    check_status();
+
+    // gap, then the same port again at once
+    p = plan(70, 20);
+    p.beats = 30;
+    p.gap = 3;
+    send(p);
+    send(plan(71, 12));
+    p = plan(72, 16);
+    p.beats = 10;
+    p.gap = 1;
+    send(p);
+    p = plan(72, 16);
+    p.force_send = 1;
+    send(p);
+    wait_drained();
+    check_status();
+    clear_status(4'b0001);
+    check_status();
+
+    // ls_sop inside a burst, by the same port and by another
+    p = plan(73, 30);
+    p.beats = 50;
+    send(p);
+    p = plan(73, 14);
+    p.force_send = 1;
+    send(p);
+    p = plan(74, 30);
+    p.beats = 7;
+    send(p);
+    p = plan(75, 12);
+    p.force_send = 1;
+    send(p);
+    wait_drained();
+    check_status();
+
+    // nsc outside 12 to 816
+    p = plan(76, 11);
+    p.beats = 44;
+    p.force_send = 1;
+    send(p);
+    p = plan(77, 817);
+    p.beats = 20;
+    p.force_send = 1;
+    send(p);
+    p = plan(78, 0);
+    p.beats = 3;
+    p.force_send = 1;
+    p.gap = 2;
+    send(p);
+    p = plan(79, 1023);
+    p.beats = 10;
+    p.force_send = 1;
+    send(p);
+    send(plan(76, 12));
+    wait_drained();
+    check_status();
+    clear_status(4'b0110);
+    check_status();
+
+    // a port sent again before its credit
+    send(plan(80, 40));
+    p = plan(80, 20);
+    p.beats = 12;
+    p.force_send = 1;
+    send(p);
+    send(plan(81, 12));
+    send(plan(80, 16));
+    wait_drained();
+    check_status();
+
+    // the port of the latest error, and flags cleared one by one
+    p = plan(85, 20);
+    p.beats = 5;
+    p.gap = 4;
+    send(p);
+    p = plan(86, 5);
+    p.beats = 8;
+    p.force_send = 1;
+    send(p);
+    wait_drained();
+    check_status();
+    clear_status(4'b0101);
+    check_status();
+    clear_status(4'b1111);
+    check_status();
+    send(plan(87, 12));
+    send(plan(85, 12));
+    wait_drained();
+    read_row(85);
+    read_row(80);
+  endtask
+
+  // random traffic, errors and accesses
+
+  task automatic test_random();
+    int pool [$];
+    int reach [$];
+    int last_port;
+    che_plan p;
+    che_transfer list [$];
+    int v;
+    int set;
+    int chunk;
+    int index;
+    int port;
+    int nsc;
+    int gap;
+    data_kind_t data;
+    set_kind_t kind;
+    write_word(ADDRESS_WEIGHT, rng.range(0, 7));
+    write_word(ADDRESS_DEFAULT, rng.range(0, 127));
+    index = rng.range(0, 14);
+    write_word(ds_address(index), rng.range(62000, 65535));
+    index = rng.range(0, 6);
+    write_word(snr_address(index), rng.range(5000, 40000));
+    reach = '{6, 7, 14, 15};
+    reach.push_back(int'(model.default_set));
+    foreach (reach[i]) begin
+      kind = (rng.range(0, 2) == 0) ? SET_RANDOM : (rng.range(0, 1) ? SET_SMOOTH : SET_SHARP);
+      load_set(reach[i], kind);
+    end
+    for (int i = 0; i < 8; i++) pool.push_back(rng.range(0, 255));
+    junk_idle = rng.chance(50);
+    junk_ahb = rng.chance(50);
+    last_port = -1;
+    for (chunk = 0; chunk < 3; chunk++) begin
+      for (int i = 0; i < 10; i++) begin
+        port = pool[rng.range(0, pool.size() - 1)];
+        nsc = rng.chance(80) ? rng.range(12, 60) : rng.range(61, 200);
+        data = data_kind_t'(rng.chance(60) ? DATA_CHANNEL : rng.range(1, 5));
+        gap = rng.chance(50) ? 0 : rng.range(1, 6);
+        p = plan(port, nsc, data, gap);
+        p.amplitude = rng.range(500, 30000);
+        p.noise = rng.range(0, 4000);
+        p.init = rng.chance(10);
+        case (rng.range(0, 19))
+          0: begin
+            p.beats = rng.range(1, 4 * p.nsc - 1);
+            p.gap = rng.range(1, 3);
+          end
+          1: begin
+            p.beats = rng.range(1, 4 * p.nsc - 1);
+            p.gap = 0;
+            send(p);
+            p = plan(p.port, rng.range(12, 40));
+            p.force_send = 1;
+          end
+          2: begin
+            p.nsc = rng.chance(50) ? rng.range(0, 11) : rng.range(817, 1023);
+            p.beats = rng.range(1, 60);
+            p.force_send = 1;
+            p.gap = rng.range(0, 3);
+          end
+          3: begin
+            if (last_port >= 0) begin
+              p.port = last_port;
+              p.beats = rng.range(1, 30);
+              p.force_send = 1;
+            end
+          end
+          default: ;
+        endcase
+        send(p);
+        last_port = p.gap == 0 ? p.port : -1;
+      end
+
+      // accesses beside the traffic
+      wait_cycles(rng.range(50, 400));
+      read_known_row(pool[rng.range(0, pool.size() - 1)]);
+      v = rng.range(0, 4);
+      set = reach[rng.range(0, reach.size() - 1)];
+      load_word(v, set, set_word((rng.range(0, 1) == 0) ? SET_SMOOTH : SET_RANDOM, v, 5, rng));
+      check_word(ADDRESS_WEIGHT);
+      wait_drained();
+      check_status();
+      clear_status(rng.word());
+    end
+    foreach (pool[i]) read_known_row(pool[i]);
+  endtask
+
+  task automatic run_test();
+    start_run();
+    case (test)
+      "workload": test_workload();
+      "reset_stream": test_reset_stream();
+      "reset_ahb": test_reset_ahb();
+      "ahb_traffic": test_ahb_traffic();
+      "min_bursts": test_min_bursts();
+      "full_scale": test_full_scale();
+      "default_set": test_default_set();
+      "errors": test_errors();
+      "random": test_random();
+      default: fail($sformatf("no test named %s", test));
+    endcase
+    end_run();
+  endtask
+
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.0;
+    if (!$value$plusargs("hclk_ns=%f", hclk_period)) hclk_period = 2.0;
+    if (!$value$plusargs("hclk_phase_ns=%f", hclk_phase)) hclk_phase = 0.3;
+    nominal_clocks = (clk_period > 0.99 && clk_period < 1.01 && hclk_period > 1.98 && hclk_period < 2.02);
+    rng = new(seed * 1000 + 17);
+    ahb_rng = new(seed * 7919 + 3);
+    stream_rng = new(seed * 104729 + 11);
+    cycle = 0;
+    hcycle = 0;
+    hreset_edges = 0;
+    failures = 0;
+    model_errors_seen = 0;
+    idle_left = 0;
+    sent = 0;
+    junk_idle = 0;
+    junk_offer = 0;
+    junk_ahb = 0;
+    beats_sent = 0;
+    activity = 0;
+    est_port_known = 0;
+    est_data_known = 0;
+    credit_port_known = 0;
+    est_beats = 0;
+    beats_in_doubt = 0;
+    beats_in_doubt_new = 0;
+    credits_seen = 0;
+    latency_min = 1 << 30;
+    latency_max = -1;
+    credit_delay_max = 0;
+    trace_on = 0;
+    address_taken = 0;
+    first_error_cycle = 0;
+    other_wait_left = 0;
+    transfers_done = 0;
+    foreach (port_locked[p]) port_locked[p] = 0;
+    limit_ns = 400000.0;
+    void'($value$plusargs("limit_ns=%f", limit_ns));
+    clk = 1'b0;
+    hclk = 1'b0;
+    info($sformatf("test %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test, seed, clk_period, hclk_period));
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(hclk_phase);
+        forever #(hclk_period / 2.0) hclk = ~hclk;
+      end
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: run still going after %0.0f ns", limit_ns));
+        $display("BENCH FAIL (watchdog)");
+        $error("che_top_tb: watchdog");
+        $finish;
+      end
+      run_test();
+    join_none
+  end
+
+endmodule
