@@ -1,6 +1,7 @@
 source constraints/che_tile_func.sdc
 
-# synthesis only: the pipeline stages are built for about 600 ps. At the
-# 1000 ps clock, area recovery turns the final adder into a ripple chain and
-# leaves the multiply, sum and round stages 350 ps apart in slack.
-set_clock_uncertainty -setup 600 [get_clocks clk]
+# Synthesis only: the pipeline stages are built for 500 ps. With a 570 ps
+# target the carry chains of the final add come out slower, and its placed
+# slack falls about 100 ps below that of the first multiply stage, whose
+# carry-save depth does not change.
+set_clock_uncertainty -setup 500 [get_clocks clk]

@@ -119,20 +119,28 @@ Latency is counted in register edges after the input port register captures beat
      - window
      - tile
      - one coefficient copy for each multiplier
-   * - 8 to 10
+   * - 8
+     - partial products, first compressor levels
+     - tile
+     -
+   * - 9
      - products in carry-save form
      - tile
      -
+   * - 10
+     - products of all taps and the rounding row compressed to two pairs
+     - tile
+     -
    * - 11
-     - sum of five with the rounding row
+     - one carry-save pair, low ten bits resolved to carry and tie
      - tile
      -
    * - 12
-     - final add with the tie correction
+     - final add with the rounding increment, low byte saturated
      - tile
      -
    * - 13
-     - saturation
+     - top byte saturated, statistics operands
      - tile
      - statistics take the estimate
    * - 14
@@ -150,7 +158,7 @@ Latency is counted in register edges after the input port register captures beat
 
 Position ``p`` of the delay line holds sample ``k + 4 - p`` while beat ``k`` is in position 4. Tap ``t`` of the window of variant ``v`` is taken from position ``4 + v - t``, which lies in 0 to 8 for every tap count, so the latency does not depend on it. The window never reaches past the last sample of a sweep, so the delay line only needs to keep shifting for four cycles after a burst's last beat. Each position's clock gate is therefore enabled by the valid of the position before it.
 
-The stages from edge 8 are cut by delay rather than by function, so that the worst setup slack of the multiply, sum and round stages lies within 100 ps. Each holds about 250 ps of logic at the slow corner.
+The stages from edge 8 are cut by delay rather than by function, so that the worst setup slack of the multiply, sum and round stages lies within 100 ps. A stage is every register at one edge, so the statistics operands count with edge 13. Placement swaps cells to RVT wherever slack allows, so a stage's placed slack follows its logic depth in RVT. The cut was therefore set by depth: each stage holds about 700 ps of RVT logic at the slow corner, and synthesis builds every stage for 500 ps less than the period.
 
 Memories
 --------

@@ -22,7 +22,7 @@ module che_fir #(
   localparam int PRODUCT_STAGES = 3;
 
   // rows of the filter sum, and the trees that take them at edge 10
-  localparam int SUM_ROWS = PRODUCT_ROWS * TAPS + 1;
+  localparam int SUM_ROWS = TAP_ROWS * TAPS + 1;
   localparam int SUM_GROUPS = 2;
 
   // Each carry-save product stands for the product plus this offset, which
@@ -98,7 +98,7 @@ module che_fir #(
   logic [PRODUCT_STAGES-1:0] product_valid;
   logic [2:0]                product_control [PRODUCT_STAGES];
   logic [15:0]               product_sample_top [PRODUCT_STAGES];
-  logic [PRODUCT_WIDTH-1:0]  product_rows [TAPS][2][PRODUCT_ROWS];
+  logic [PRODUCT_WIDTH-1:0]  product_rows [TAPS][2][TAP_ROWS];
 
   for (genvar stage = 0; stage < PRODUCT_STAGES; stage++) begin : product_stage
     logic        feed_valid;
@@ -173,12 +173,12 @@ module che_fir #(
     one = '0;
     one[0] = MASK_BITS'(ROUNDING_ROW);
     for (int tap = 0; tap < TAPS; tap++) begin
-      variable[PRODUCT_ROWS * tap + 1] = pair[0];
-      variable[PRODUCT_ROWS * tap + 2] = pair[1];
-      one[PRODUCT_ROWS * tap + 1] = pair[2];
-      one[PRODUCT_ROWS * tap + 2] = pair[3];
+      variable[TAP_ROWS * tap + 1] = pair[0];
+      variable[TAP_ROWS * tap + 2] = pair[1];
+      one[TAP_ROWS * tap + 1] = pair[2];
+      one[TAP_ROWS * tap + 2] = pair[3];
       for (int row = 0; row < ROWS_THIRD; row++) begin
-        variable[PRODUCT_ROWS * tap + 3 + row] = MASK_BITS'({SAMPLE_WIDTH{1'b1}}) << (ROWS_FIRST + ROWS_SECOND + row);
+        variable[TAP_ROWS * tap + 3 + row] = MASK_BITS'({SAMPLE_WIDTH{1'b1}}) << (ROWS_FIRST + ROWS_SECOND + row);
       end
     end
     return {one, variable};
@@ -239,16 +239,9 @@ module che_fir #(
   localparam logic [SUM_WIDTH-1:0] FINAL_SUM_ONES = outside_ones(FINAL_BITS[2], FINAL_SUM_LOW, FINAL_SUM_HIGH);
   localparam logic [SUM_WIDTH-1:0] FINAL_CARRY_ONES = outside_ones(FINAL_BITS[3], FINAL_CARRY_LOW, FINAL_CARRY_HIGH);
 
-  // At edge 10 the rows of all taps are compressed in SUM_GROUPS trees,
-  // which leave a pair each. At edge 11 the pairs are compressed to one,
-  // whose sum is S + 511, with a low part L of ten bits and a high part H.
-  // The estimate is H plus one if L carries out, or if L is 1023 (a tie) and
-  // H is not negative, which is S >= 0. The sign of H is found here beside
-  // the low part, so that the increment reaches the final adder as a plain
-  // carry-in. H is handed over as its propagate bits, the generate bits of
-  // even position and the generate and propagate of two-bit blocks:
-  // filter_sum holds {propagate, block generate} and filter_carry {even
-  // generate, block propagate, increment}.
+  // Sum of the products with the rounding row. At edge 10 the rows of all
+  // taps go through SUM_GROUPS trees, which leave a pair each, and at edge
+  // 11 the pairs are compressed to one.
   logic sum_clk;
 
   che_clock_gate u_sum_gate (
@@ -287,21 +280,26 @@ module che_fir #(
     logic [SUM_WIDTH-1:0]                    carry_row;
     logic [FRACTION_BITS-1:0]                low_generate;
     logic [FRACTION_BITS-1:0]                low_propagate;
-    logic                                    low_carry;
+    logic                                    low_carry_next;
+    logic                                    negative_next;
     logic [ROUNDED_WIDTH-1:0]                high_generate;
     logic [ROUNDED_WIDTH-1:0]                high_propagate;
+    logic [2 * ROUNDED_BLOCKS-1:0]           pair_generate;
+    logic [2 * ROUNDED_BLOCKS-1:0]           pair_propagate;
     logic [ROUNDED_WIDTH-1:0]                propagate;
-    logic [ROUNDED_BLOCKS-1:0]               even_generate;
+    logic [2 * ROUNDED_BLOCKS-1:0]           even_generate;
+    logic [ROUNDED_BLOCKS-1:0]               lower_pair_generate;
     logic [ROUNDED_BLOCKS-1:0]               block_generate;
     logic [ROUNDED_BLOCKS-1:0]               block_propagate;
+    logic                                    low_carry;
+    logic                                    tie;
     logic                                    negative;
-    logic                                    increment;
 
     assign rows[0] = ROUNDING_ROW;
 
     for (genvar tap = 0; tap < TAPS; tap++) begin : tap_rows
-      for (genvar row = 0; row < PRODUCT_ROWS; row++) begin : product_row
-        assign rows[PRODUCT_ROWS * tap + row + 1] = SUM_WIDTH'(product_rows[tap][half][row]);
+      for (genvar row = 0; row < TAP_ROWS; row++) begin : product_row
+        assign rows[TAP_ROWS * tap + row + 1] = SUM_WIDTH'(product_rows[tap][half][row]);
       end
     end
 
@@ -358,6 +356,11 @@ module che_fir #(
       .carry (final_carry)
     );
 
+    // The pair holds S + 511, with a low part L of ten bits and a high part H.
+    // The estimate is H plus one if L carries out, or if L is 1023 (a tie)
+    // and H is not negative, which is S >= 0. The carry out of L, the tie and
+    // the sign of H are found here, so that the increment is ready at the
+    // start of the final add.
     assign sum_row = (SUM_WIDTH'(final_sum) << FINAL_SUM_LOW) | FINAL_SUM_ONES;
     assign carry_row = (SUM_WIDTH'(final_carry) << FINAL_CARRY_LOW) | FINAL_CARRY_ONES;
     assign low_generate = sum_row[FRACTION_BITS-1:0] & carry_row[FRACTION_BITS-1:0];
@@ -374,13 +377,13 @@ module che_fir #(
           group_propagate[i] = group_propagate[i] & group_propagate[i - span];
         end
       end
-      low_carry = group_generate[FRACTION_BITS-1];
+      low_carry_next = group_generate[FRACTION_BITS-1];
     end
 
     assign high_generate = sum_row[SUM_WIDTH-1:FRACTION_BITS] & carry_row[SUM_WIDTH-1:FRACTION_BITS];
     assign high_propagate = sum_row[SUM_WIDTH-1:FRACTION_BITS] ^ carry_row[SUM_WIDTH-1:FRACTION_BITS];
 
-    // sign of H, from the carry into its top bit
+    // sign of H
     always_comb begin
       logic [ROUNDED_WIDTH-2:0] group_generate;
       logic [ROUNDED_WIDTH-2:0] group_propagate;
@@ -392,21 +395,37 @@ module che_fir #(
           group_propagate[i] = group_propagate[i] & group_propagate[i - span];
         end
       end
-      negative = high_propagate[ROUNDED_WIDTH-1] ^ group_generate[ROUNDED_WIDTH-2];
+      negative_next = high_propagate[ROUNDED_WIDTH-1] ^ group_generate[ROUNDED_WIDTH-2];
+    end
+
+    // H goes on as its propagate bits, the generate bits of even position,
+    // the generate of the lower pair of each four-bit block and the generate
+    // and propagate of the blocks
+    always_comb begin
+      for (int pair = 0; pair < 2 * ROUNDED_BLOCKS; pair++) begin
+        pair_generate[pair] = high_generate[2 * pair + 1] | (high_propagate[2 * pair + 1] & high_generate[2 * pair]);
+        pair_propagate[pair] = high_propagate[2 * pair + 1] & high_propagate[2 * pair];
+      end
     end
 
     always_ff @(posedge sum_clk) begin
       propagate <= high_propagate;
-      for (int block = 0; block < ROUNDED_BLOCKS; block++) begin
-        even_generate[block] <= high_generate[2 * block];
-        block_generate[block] <= high_generate[2 * block + 1] | (high_propagate[2 * block + 1] & high_generate[2 * block]);
-        block_propagate[block] <= high_propagate[2 * block + 1] & high_propagate[2 * block];
+      for (int pair = 0; pair < 2 * ROUNDED_BLOCKS; pair++) begin
+        even_generate[pair] <= high_generate[2 * pair];
       end
-      increment <= low_carry || (&low_propagate && !negative);
+      for (int block = 0; block < ROUNDED_BLOCKS; block++) begin
+        lower_pair_generate[block] <= pair_generate[2 * block];
+        block_generate[block] <= pair_generate[2 * block + 1] | (pair_propagate[2 * block + 1] & pair_generate[2 * block]);
+        block_propagate[block] <= pair_propagate[2 * block + 1] & pair_propagate[2 * block];
+      end
+      low_carry <= low_carry_next;
+      tie <= &low_propagate;
+      negative <= negative_next;
     end
 
-    assign filter_sum[half] = {propagate, block_generate};
-    assign filter_carry[half] = SUM_WIDTH'({even_generate, block_propagate, increment});
+    // the final adder unpacks the same fields
+    assign filter_sum[half] = {propagate, even_generate};
+    assign filter_carry[half] = SUM_WIDTH'({lower_pair_generate, block_generate, block_propagate, low_carry, tie, negative});
   end
 
 endmodule

@@ -5,7 +5,7 @@ module che_multiplier
   input  logic                     second_clk,
   input  logic [SAMPLE_WIDTH-1:0]  sample,
   input  logic [COEF_WIDTH-1:0]    coefficient,
-  output logic [PRODUCT_WIDTH-1:0] product_rows [PRODUCT_ROWS]
+  output logic [PRODUCT_WIDTH-1:0] product_rows [TAP_ROWS]
 );
 
   localparam int FIRST_END = ROWS_FIRST;

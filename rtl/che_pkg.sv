@@ -15,8 +15,8 @@ package che_pkg;
   localparam int SUM_WIDTH = PRODUCT_WIDTH + 3;
   localparam int ROUNDED_WIDTH = SUM_WIDTH - FRACTION_BITS;
 
-  // two-bit carry blocks of the rounded part, below its top bit
-  localparam int ROUNDED_BLOCKS = (ROUNDED_WIDTH - 1) / 2;
+  // four-bit carry blocks of the rounded part, below its top bit
+  localparam int ROUNDED_BLOCKS = (ROUNDED_WIDTH - 1) / 4;
 
   // partial-product rows added in the first and second product stages; the
   // rest join the filter sum in the third
@@ -26,7 +26,7 @@ package che_pkg;
 
   // rows that a multiplier hands to the filter sum: its pair and the last
   // partial products
-  localparam int PRODUCT_ROWS = ROWS_THIRD + 2;
+  localparam int TAP_ROWS = ROWS_THIRD + 2;
 
   // statistics terms and sums
   localparam int TERM_WIDTH = 17;

@@ -23,12 +23,14 @@ module che_round_sat
 
   assign reset = !rst_n;
 
-  // final add with the rounding increment as its carry-in, and the overflow
-  // test of the saturation
+  // Final add with the rounding increment as its carry-in. The low byte is
+  // saturated here and the top byte at edge 13, where the statistics take
+  // it, so that the two stages hold about the same depth.
   logic                 round_clk;
-  logic [15:0]          rounded [2];
-  logic [1:0]           overflow;
-  logic [1:0]           negative;
+  logic [7:0]           low_byte [2];
+  logic [7:0]           top_byte [2];
+  logic [1:0]           to_maximum [2];
+  logic [1:0]           to_minimum [2];
 
   che_clock_gate u_round_gate (
     .clk         (clk),
@@ -37,22 +39,30 @@ module che_round_sat
     .gated_clk   (round_clk)
   );
 
-  // The filter hands over the high part as propagate and generate bits and
-  // two-bit blocks, and the increment. The carries come from a Kogge-Stone
-  // network over the blocks.
+  // The high part H comes as propagate and generate bits and four-bit
+  // blocks, with the flags of the increment. H takes one if the low part
+  // carries out, or if it is a tie and H is not negative.
   for (genvar half = 0; half < 2; half++) begin : half_round
-    logic [HIGH_BITS-1:0]      propagate;
-    logic [ROUNDED_BLOCKS-1:0] even_generate;
-    logic [ROUNDED_BLOCKS-1:0] block_generate;
-    logic [ROUNDED_BLOCKS-1:0] block_propagate;
-    logic                      increment;
-    logic [HIGH_BITS-1:0]      carry;
-    logic [HIGH_BITS-1:0]      sum;
-    logic [HIGH_BITS-16:0]     upper;
+    logic [HIGH_BITS-1:0]          propagate;
+    logic [2 * ROUNDED_BLOCKS-1:0] even_generate;
+    logic [ROUNDED_BLOCKS-1:0]     lower_pair_generate;
+    logic [ROUNDED_BLOCKS-1:0]     block_generate;
+    logic [ROUNDED_BLOCKS-1:0]     block_propagate;
+    logic                          low_carry;
+    logic                          tie;
+    logic                          high_negative;
+    logic                          increment;
+    logic [ROUNDED_BLOCKS:0]       block_carry;
+    logic [HIGH_BITS-1:0]          carry;
+    logic [HIGH_BITS-1:0]          sum;
+    logic [HIGH_BITS-16:0]         upper;
+    logic                          overflow;
 
-    assign {propagate, block_generate} = filter_sum[half];
-    assign {even_generate, block_propagate, increment} = filter_carry[half][2 * ROUNDED_BLOCKS:0];
+    assign {propagate, even_generate} = filter_sum[half];
+    assign {lower_pair_generate, block_generate, block_propagate, low_carry, tie, high_negative} = filter_carry[half][3 * ROUNDED_BLOCKS + 2:0];
+    assign increment = low_carry || (tie && !high_negative);
 
+    // carries into the blocks
     always_comb begin
       logic [ROUNDED_BLOCKS-1:0] group_generate;
       logic [ROUNDED_BLOCKS-1:0] group_propagate;
@@ -65,22 +75,31 @@ module che_round_sat
           group_propagate[i] = group_propagate[i] & group_propagate[i - span];
         end
       end
-      carry[0] = increment;
-      carry[1] = even_generate[0] | (propagate[0] & increment);
-      for (int block = 1; block < ROUNDED_BLOCKS; block++) begin
-        carry[2 * block] = group_generate[block - 1];
-        carry[2 * block + 1] = even_generate[block] | (propagate[2 * block] & group_generate[block - 1]);
+      block_carry = {group_generate, increment};
+    end
+
+    // carries inside each block
+    always_comb begin
+      for (int block = 0; block < ROUNDED_BLOCKS; block++) begin
+        carry[4 * block] = block_carry[block];
+        carry[4 * block + 1] = even_generate[2 * block] | (propagate[4 * block] & block_carry[block]);
+        carry[4 * block + 2] = lower_pair_generate[block] | (propagate[4 * block + 1] & propagate[4 * block] & block_carry[block]);
+        carry[4 * block + 3] = even_generate[2 * block + 1] | (propagate[4 * block + 2] & carry[4 * block + 2]);
       end
-      carry[HIGH_BITS-1] = group_generate[ROUNDED_BLOCKS-1];
+      carry[HIGH_BITS-1] = block_carry[ROUNDED_BLOCKS];
     end
 
     assign sum = propagate ^ carry;
     assign upper = sum[HIGH_BITS-1:15];
+    assign overflow = !((&upper) || !(|upper));
 
+    // one copy of the flags for each nibble, so that the select at edge 13
+    // is one gate with a light load
     always_ff @(posedge round_clk) begin
-      rounded[half] <= sum[15:0];
-      overflow[half] <= !((&upper) || !(|upper));
-      negative[half] <= sum[HIGH_BITS-1];
+      low_byte[half] <= overflow ? {8{!sum[HIGH_BITS-1]}} : sum[7:0];
+      top_byte[half] <= sum[15:8];
+      to_maximum[half] <= {2{overflow && !sum[HIGH_BITS-1]}};
+      to_minimum[half] <= {2{overflow && sum[HIGH_BITS-1]}};
     end
   end
 
@@ -104,7 +123,7 @@ module che_round_sat
     round_sample_top <= filter_sample_top;
   end
 
-  // saturation, whose top bytes also go to the statistics
+  // saturation of the top bytes, which also go to the statistics
   logic saturate_clk;
 
   che_clock_gate u_saturate_gate (
@@ -114,16 +133,21 @@ module che_round_sat
     .gated_clk   (saturate_clk)
   );
 
+  // the top bytes of the limits are 7f and 80
   for (genvar half = 0; half < 2; half++) begin : half_saturate
-    logic [15:0] limit;
-    logic [15:0] saturated;
+    logic [7:0] saturated;
 
-    assign limit = {negative[half], {15{!negative[half]}}};
-    assign saturated = overflow[half] ? limit : rounded[half];
-    assign saturated_top[8 * half +: 8] = saturated[15:8];
+    always_comb begin
+      for (int i = 0; i < 7; i++) begin
+        saturated[i] = (top_byte[half][i] || to_maximum[half][i / 4]) && !to_minimum[half][i / 4];
+      end
+      saturated[7] = (top_byte[half][7] || to_minimum[half][1]) && !to_maximum[half][1];
+    end
+
+    assign saturated_top[8 * half +: 8] = saturated;
 
     always_ff @(posedge saturate_clk) begin
-      estimate[16 * half +: 16] <= saturated;
+      estimate[16 * half +: 16] <= {saturated, low_byte[half]};
     end
   end
 

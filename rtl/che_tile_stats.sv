@@ -65,6 +65,29 @@ module che_tile_stats
     return TERM_WIDTH'(row) << index;
   endfunction
 
+  // Signed difference of two bytes, with the upper bits formed for either
+  // borrow and selected by the borrow of the lower ones. The residual
+  // operands take it after saturation, where a full borrow chain would set
+  // the depth of the stage.
+  localparam int LOWER_BITS = 6;
+
+  function automatic logic [DIFFERENCE-1:0] difference(
+    input logic [BYTE-1:0] a,
+    input logic [BYTE-1:0] b
+  );
+    logic [LOWER_BITS:0]              lower;
+    logic [DIFFERENCE-LOWER_BITS-1:0] upper_a;
+    logic [DIFFERENCE-LOWER_BITS-1:0] upper_b;
+    logic [DIFFERENCE-LOWER_BITS-1:0] upper;
+    logic [DIFFERENCE-LOWER_BITS-1:0] upper_borrowed;
+    lower = {1'b0, a[LOWER_BITS-1:0]} - {1'b0, b[LOWER_BITS-1:0]};
+    upper_a = {a[BYTE-1], a[BYTE-1:LOWER_BITS]};
+    upper_b = {b[BYTE-1], b[BYTE-1:LOWER_BITS]};
+    upper = upper_a - upper_b;
+    upper_borrowed = upper_a + ~upper_b;
+    return {lower[LOWER_BITS] ? upper_borrowed : upper, lower[LOWER_BITS-1:0]};
+  endfunction
+
   localparam logic [POWER_TERM_WIDTH-1:0] POWER_OFFSET = POWER_TERM_WIDTH'(square_offset(BYTE) + square_offset(BYTE));
   localparam logic [TERM_WIDTH-1:0] RESIDUAL_OFFSET = square_offset(DIFFERENCE) + square_offset(DIFFERENCE);
   localparam logic [TERM_WIDTH-1:0] PRODUCT_OFFSET = TERM_WIDTH'((1 << BYTE) - (1 << (2 * BYTE - 1)));
@@ -146,8 +169,8 @@ module che_tile_stats
     imaginary_q <= estimate_q;
     imaginary_previous_i <= imaginary_i;
     imaginary_previous_q <= imaginary_q;
-    residual_i <= {estimate_i[BYTE-1], estimate_i} - {sample_i[BYTE-1], sample_i};
-    residual_q <= {estimate_q[BYTE-1], estimate_q} - {sample_q[BYTE-1], sample_q};
+    residual_i <= difference(estimate_i, sample_i);
+    residual_q <= difference(estimate_q, sample_q);
   end
 
   // terms of one estimate

@@ -17,7 +17,8 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # A stage is every register first reached k edges after the coefficient input
-# register (edge 6), found forward from coef_data through all registers.
+# register, forward from coef_data through all registers. It stands at edge
+# 6 + k, as the coefficient input register stands at edge 6.
 set frontier {}
 foreach bterm [$block getBTerms] {
   if {[string match coef_data* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
