@@ -96,7 +96,7 @@ ci-flow: place-tile
 -include flow/top/top.mk
 
 # function checks by the sign-off command, each in its own folder
-.PHONY: function-top function-tile ci tools-present
+.PHONY: function-top function-tile ci tools-present simulate-top test-taps
 function-top:
 	signoff run signoff/che_top.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_top
 
@@ -104,7 +104,7 @@ function-tile:
 	signoff run signoff/che_tile.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_tile
 
 # continuous integration, the test command
-CI_STEPS := function-top function-tile test-tile-checks test-top-checks ci-flow \
+CI_STEPS := function-top function-tile simulate-top test-taps test-tile-checks test-top-checks ci-flow \
   $(addprefix check-tile-,$(TILE_CHECKS)) equivalence-tile views-tile early-tile \
   place-top checks-top early-top
 ci:
@@ -114,3 +114,18 @@ tools-present:
 	for tool in signoff verilator openroad klayout python3 tclsh $(SYNTH) $(PNR) $(EQCHECK) $(SIM); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# the bench in the four-state simulator, one run for each plusargs entry of the design
+bench_plusargs = $(shell python3 -c 'import json, sys; print(json.load(open("designs/che_top.json"))["bench"]["plusargs"][int(sys.argv[1])])' $(1))
+TOP_RUN_COUNT := $(shell python3 -c 'import json; print(len(json.load(open("designs/che_top.json"))["bench"]["plusargs"]))')
+TOP_RUNS := $(shell seq 0 $$(($(TOP_RUN_COUNT) - 1)))
+simulate-top: $(foreach run,$(TOP_RUNS),build/sim/top/run_$(run).log)
+
+build/sim/top/run_%.log: $(TOP_RTL) tb/che_top_tb.f tb/che_top_tb.sv tb/che_bench_pkg.sv model/che_model.sv designs/che_top.json
+	$(call simulate,tb/che_top_tb.f,che_top_tb,$@,$(call bench_plusargs,$*))
+
+# the tile at three, four and five taps against the model
+test-taps: build/sim/taps.log
+
+build/sim/taps.log: $(TILE_RTL) tb/che_tile_taps_tb.f tb/che_tile_taps_tb.sv tb/che_bench_pkg.sv model/che_model.sv
+	$(call simulate,tb/che_tile_taps_tb.f,che_tile_taps_tb,$@,)

@@ -1,7 +1,7 @@
 Loment-CHE design review
 ========================
 
-The plan was reviewed before design work against the requirements alone. Each finding below is a case worked through the plan that failed, with the fix that the plan and the specification took. The last column names the test or run that covers the fix and whether it exists yet.
+The plan was reviewed before design work against the requirements alone. Each finding below is a case worked through the plan that failed, with the fix that the plan and the specification took. The last column names the test or run that covers the fix. Bench runs are named by their plusargs. The checks that need a routed layout are named with it and have not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -36,17 +36,17 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - The history bit of a port in the statistics SRAM has no reset. From an all-ones start the first burst of port 7 uses set 127 and averages from full scale. In four states an X set index reaches the coefficient SRAM address and the memory model writes X over the array.
      - serious
      - 256 history flops cleared by ``rst_n`` and read with the header. A port with no history, or a burst with ``ls_init``, takes the default set, and its update writes ``S' = X``.
-     - bench run ``test=init_default``; gate-level runs from random and all-ones starts (sign-off); four-state reset check
+     - bench run ``test=default_set``; gate-level runs from random and all-ones starts and the four-state reset check, both with the first routed layout
    * - R6
      - A delay line gated by the incoming valid stops shifting after a burst's last beat. One burst of ``nsc = 12`` followed by idle gives wrong estimates for beats 44 to 47. Back-to-back traffic hides it.
      - serious
      - Each delay line position is enabled by the valid of the position before it, so the line shifts four more cycles after the last beat.
-     - bench run ``test=idle_bursts``
+     - bench run ``test=min_bursts``
    * - R7
      - A clock group gated by its valid gets no edge during reset, so ``est_sop`` stays X after reset.
      - minor
      - Each clock gate's enable is the group's valid or the domain's reset.
-     - four-state reset check
+     - four-state reset check, with the first routed layout
    * - R8
      - Full-scale input over an 816-subcarrier burst needs 31, 32, 32 and 33 bits for the four sums, plus the set, against a 128-bit row.
      - minor
@@ -56,17 +56,17 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - Cutting the tile by function (two product stages, rounding alone, saturation alone) leaves about 370 ps of slack on the product and 600 ps on rounding at SS, a spread of about 230 ps against the 100 ps requirement.
      - serious
      - The stages from edge 8 are cut by delay: three carry-save product stages, the sum of five with the rounding row, the final add with the tie correction, and saturation.
-     - slack-spread script on the placed tile
+     - slack-spread script on the placed tile (run r03)
    * - R10
      - Gating the input port register on ``ls_valid`` leaves the 350 ps after the 650 ps input delay to cover the gate's enable setup and the spread of the gated clock over 680 um, a slack of about -5 ps.
      - serious
      - The input port register is not gated. Gating starts at the lane feed with the registered valid.
-     - placed timing of the ``ls_`` inputs at SS
+     - placed timing of the ``ls_`` inputs at SS (run r04)
    * - R11
      - The turned SRAMs' M4 supply stripes run north to south, parallel to the M5 straps, so an SRAM reaches the grid only where a strap happens to lie on a stripe.
      - serious
      - A macro grid of horizontal M6 straps over each SRAM, at least one VDD and one VSS strap, joined to the stripes and to M8.
-     - sign-off grid and IR checks on the routed top (not yet run)
+     - sign-off grid and IR checks, with the first routed top
    * - R12
      - Rows in the 8 um vertical channels are about 4 um long and get no tap cells, so a clock leaf buffer placed there fails the tap rule.
      - minor
@@ -76,4 +76,4 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - Each bit of a single tile coefficient register feeds 16 partial-product gates in each of the I and Q multipliers, 32 sinks against the limit of 24.
      - minor
      - One coefficient register copy for each multiplier.
-     - fanout script on the placed tile
+     - fanout script on the placed tile (run r04)

@@ -44,3 +44,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are put in after the floorplan; the rtl ties scan_out low"
+
+# memories of the top, which the bench simulates around the tile
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"

@@ -16,3 +16,7 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > 
 report_wns > $build/reports/5_timing_${mode}_ss_wns.rpt
 report_tns > $build/reports/5_timing_${mode}_ss_tns.rpt
 check_setup -verbose -unconstrained_endpoints > $build/reports/5_timing_${mode}_unconstrained.rpt
+set summary [open $build/reports/5_timing_${mode}_ss.txt w]
+puts $summary [format "setup worst %.1f total %.1f, hold worst %.1f total %.1f" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+close $summary
