@@ -81,9 +81,13 @@ module che_coef_store (
     end
   end
 
-  // memory output register, edge 4
+  // memory output register, edge 4, with one copy of the select for each
+  // ten bits of the word to keep its fanout under 24
+  localparam int SLICES = 6;
+  localparam int SLICE_BITS = 10;
+
   logic       read_valid_3;
-  logic [1:0] read_sram_3;
+  logic [1:0] read_sram_3 [SLICES];
   logic       output_clock;
 
   always_ff @(posedge clk) begin
@@ -97,7 +101,9 @@ module che_coef_store (
   end
 
   always_ff @(posedge clk) begin
-    read_sram_3 <= read_sram;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      read_sram_3[slice] <= read_sram;
+    end
   end
 
   che_clock_gate u_output_gate (
@@ -108,12 +114,14 @@ module che_coef_store (
   );
 
   always_ff @(posedge output_clock) begin
-    if (read_sram_3 == 2'd0) begin
-      coef_word <= memory_rdata[0][59:0];
-    end else if (read_sram_3 == 2'd1) begin
-      coef_word <= memory_rdata[1][59:0];
-    end else begin
-      coef_word <= memory_rdata[2][59:0];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (read_sram_3[slice] == 2'd0) begin
+        coef_word[SLICE_BITS*slice +: SLICE_BITS] <= memory_rdata[0][SLICE_BITS*slice +: SLICE_BITS];
+      end else if (read_sram_3[slice] == 2'd1) begin
+        coef_word[SLICE_BITS*slice +: SLICE_BITS] <= memory_rdata[1][SLICE_BITS*slice +: SLICE_BITS];
+      end else begin
+        coef_word[SLICE_BITS*slice +: SLICE_BITS] <= memory_rdata[2][SLICE_BITS*slice +: SLICE_BITS];
+      end
     end
   end
 

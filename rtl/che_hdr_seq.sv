@@ -54,6 +54,7 @@ module che_hdr_seq (
   logic [1:0] sweep;
   logic [9:0] sweep_reload;
   logic [7:0] port;
+  logic [7:0] cut_port;
   logic       fresh;
 
   logic [255:0] busy;
@@ -126,6 +127,7 @@ module che_hdr_seq (
       sweep <= 2'd0;
       sweep_reload <= ls_nsc_q - 10'd1;
       port <= ls_port_q;
+      cut_port <= ls_port_q;
     end else if (follow && sweep_end) begin
       leading <= 2'd0;
       remaining <= sweep_reload;
@@ -146,14 +148,15 @@ module che_hdr_seq (
     .gated_clk   (busy_clock)
   );
 
-  // each flag repeats the acceptance with its own bit, which keeps the 256-way lookup off its path
+  // each flag repeats the acceptance with its own bit, which keeps the 256-way lookup off its path;
+  // the flags decode their own copy of the burst's port, to keep its fanout under 24
   always_ff @(posedge busy_clock) begin
     for (int p = 0; p < 256; p++) begin
       if (!rst_n) begin
         busy[p] <= 1'b0;
-      end else if (header && nsc_ok && ls_port_q == 8'(p) && (!busy[p] || (cut_sop && port == 8'(p)))) begin
+      end else if (header && nsc_ok && ls_port_q == 8'(p) && (!busy[p] || (cut_sop && cut_port == 8'(p)))) begin
         busy[p] <= 1'b1;
-      end else if ((cut_gap | cut_sop) && port == 8'(p)) begin
+      end else if ((cut_gap | cut_sop) && cut_port == 8'(p)) begin
         busy[p] <= 1'b0;
       end else if (credit_valid && credit_port == 8'(p)) begin
         busy[p] <= 1'b0;
