@@ -58,21 +58,21 @@ $(TILE)/views/che_tile_tt.lib $(TILE)/views/che_tile_ff.lib: $(TILE)/views/che_t
 	$(call layout,flow/tile/views.tcl,$(TILE)/logs/5_views_$*.log)
 
 # the tile's own checks on the placed design, one target each
-TILE_CHECKS := floorplan slack_spread fanout slvt_share
+TILE_CHECKS := floorplan slack_spread register_fanout slvt_share
 checks-tile: $(addprefix check-tile-,$(TILE_CHECKS))
 
 check-tile-%: $(TILE_PLACED)
 	mkdir -p $(TILE)/logs
-	DEF=$(TILE_PLACED) $(OPENROAD) scripts/che_tile_$*.tcl > $(TILE)/logs/check_$*.log 2>&1; status=$$?; \
+	DEF=$(TILE_PLACED) $(OPENROAD) $(firstword $(wildcard scripts/che_tile_$*.tcl scripts/$*.tcl)) > $(TILE)/logs/check_$*.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|Error)|^  |^(stage|spread|SLVT|registers|die|utilization|scan) ' $(TILE)/logs/check_$*.log; \
 	exit $$status
 
 # each check fails on its bad case
 test-tile-checks:
 	mkdir -p $(TILE)/logs
-	for pair in floorplan:bad_floorplan slack_spread:unbalanced_stages fanout:wide_fanout slvt_share:slvt_heavy; do \
+	for pair in che_tile_floorplan:bad_floorplan che_tile_slack_spread:unbalanced_stages register_fanout:wide_fanout slvt_share:slvt_heavy; do \
 	  check=$${pair%%:*}; \
-	  if DEF=tests/cases/che_tile_$${pair##*:}.def $(OPENROAD) scripts/che_tile_$$check.tcl > $(TILE)/logs/test_$$check.log 2>&1; then \
+	  if DEF=tests/cases/che_tile_$${pair##*:}.def $(OPENROAD) scripts/$$check.tcl > $(TILE)/logs/test_$$check.log 2>&1; then \
 	    echo "check $$check passed its bad case"; exit 1; \
 	  fi; \
 	  grep -q '^FAIL' $(TILE)/logs/test_$$check.log || { echo "check $$check broke on its bad case"; exit 1; }; \
@@ -106,7 +106,7 @@ function-tile:
 # continuous integration, the test command
 CI_STEPS := function-top function-tile simulate-top test-taps test-tile-checks test-top-checks ci-flow \
   $(addprefix check-tile-,$(TILE_CHECKS)) equivalence-tile views-tile early-tile \
-  place-top checks-top early-top
+  place-top checks-top check-top-register_fanout check-top-slvt_share early-top
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 

@@ -1,4 +1,4 @@
-# openroad -exit scripts/che_tile_fanout.tcl, with DEF set to a placed or routed tile
+# openroad -exit scripts/register_fanout.tcl, with DEF set to a placed or routed layout
 source flow/common/platform.tcl
 set def $::env(DEF)
 set limit 24
@@ -6,6 +6,12 @@ set limit 24
 read_lef $tech_lef
 foreach file $cell_lefs {
   read_lef $file
+}
+# the top also needs its macros' views
+if {[info exists ::env(MACRO_LEFS)]} {
+  foreach file $::env(MACRO_LEFS) {
+    read_lef $file
+  }
 }
 read_def $def
 set block [ord::get_db_block]
@@ -31,11 +37,25 @@ proc sinks {net} {
   return $count
 }
 
+# REGISTERS, where set, names the register groups judged, as glob patterns
+set patterns {*}
+if {[info exists ::env(REGISTERS)]} {
+  set patterns $::env(REGISTERS)
+}
+proc judged {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set registers 0
 set over {}
 set most 0
 foreach inst [$block getInsts] {
-  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || ![judged [$inst getName] $patterns]} {
     continue
   }
   incr registers

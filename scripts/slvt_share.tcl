@@ -1,4 +1,4 @@
-# openroad -exit scripts/che_tile_slvt_share.tcl, with DEF set to a placed or routed tile
+# openroad -exit scripts/slvt_share.tcl, with DEF set to a placed or routed layout
 source flow/common/platform.tcl
 set def $::env(DEF)
 set limit 32.0
@@ -7,6 +7,12 @@ read_lef $tech_lef
 foreach file $cell_lefs {
   read_lef $file
 }
+# the top also needs its macros' views
+if {[info exists ::env(MACRO_LEFS)]} {
+  foreach file $::env(MACRO_LEFS) {
+    read_lef $file
+  }
+}
 read_def $def
 
 # logic cells by flavour, without taps, fill and decap
@@ -14,7 +20,7 @@ set cells 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
     continue
   }
   if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} {

@@ -61,3 +61,19 @@ test-top-checks:
 	grep -q '^FAIL: [0-9]* port registers are out of place' $(TOP)/tests/port_registers.log
 	python3 scripts/check_top_floorplan.py tests/cases/missing.def tests/cases/che_top_tile.lef > $(TOP)/tests/unreadable.log; test $$? -eq 1
 	grep -q '^FAIL: cannot read' $(TOP)/tests/unreadable.log
+
+# SLVT share of the top's own cells, and fanout of the registers on the broadcast paths:
+# the coefficient word, the beat control and valid, the lane feeds and the tile reset
+TOP_MACRO_LEFS = $(TILE_VIEWS)/che_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+BROADCAST_REGISTERS := u_coef_store.* u_bcast.* u_hdr_seq.* g_tile*
+.PHONY: check-top-register_fanout check-top-slvt_share
+check-top-register_fanout: $(TOP)/5_place.odb
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" REGISTERS="$(BROADCAST_REGISTERS)" DEF=$(TOP)/5_place.def \
+	  $(OPENROAD) scripts/register_fanout.tcl > $(TOP)/logs/check_register_fanout.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|Error)|^  |^registers' $(TOP)/logs/check_register_fanout.log; exit $$status
+
+check-top-slvt_share: $(TOP)/5_place.odb
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" DEF=$(TOP)/5_place.def \
+	  $(OPENROAD) scripts/slvt_share.tcl > $(TOP)/logs/check_slvt_share.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|Error)|^SLVT' $(TOP)/logs/check_slvt_share.log; exit $$status
