@@ -19,7 +19,7 @@ Loment-CHE floorplan
 
    g: west gutter, c: channel between tiles, t: tile
 
-Every size below is computed by the floorplan script from the tile's abstract and the SRAM views, so the die follows the tile when the tile is resized. The figures are those of a tile of 75.006 x 75.06 um, the size of the first estimate.
+Every size below is computed by the floorplan script from the tile's abstract and the SRAM views, so the die follows the tile when the tile is resized. The figures are those of the placed tile of run r04, 61.83 um square.
 
 Sizes
 -----
@@ -34,7 +34,7 @@ Sizes are rounded up to whole placement sites (0.054 um) across and whole rows (
      - Size
    * - tile
      - square at 60% utilization, from its abstract
-     - 75.006 x 75.06 um
+     - 61.83 x 61.83 um
    * - channel between tiles and west gutter
      - one M7 clock wire and the top's feed-through routing, at most 10 um
      - 8.046 um (149 sites)
@@ -42,8 +42,8 @@ Sizes are rounded up to whole placement sites (0.054 um) across and whole rows (
      - clock trunk and leaf buffers, with room for two rows of cells after the halos
      - 8.10 um (30 rows)
    * - tile array
-     - 8 x 75.006 + 7 x 8.046 by 2 x 75.06 + 8.10
-     - 656.37 x 158.22 um
+     - 8 x 61.83 + 7 x 8.046 by 2 x 61.83 + 8.10
+     - 550.96 x 131.76 um
    * - south strip
      - turned SRAM (16.72 um), 1.08 um of clearance to the tiles and a feed band of at least 19 rows
      - 24.03 um (89 rows)
@@ -54,22 +54,22 @@ Sizes are rounded up to whole placement sites (0.054 um) across and whole rows (
      - AHB-Lite port, crossing, configuration, clock and reset entry
      - 20.034 um (371 sites)
    * - die
-     - 8.046 + 656.37 + 20.034 by 24.03 + 158.22 + 12.15
-     - 684.45 x 194.40 um, ratio 3.52
+     - 8.046 + 550.96 + 20.034 by 24.03 + 131.76 + 12.15
+     - 579.04 x 167.94 um, ratio 3.45
 
 The core is the die. The ports sit on its edges, and the rows reach the edges, so that port registers can stand next to their pins.
 
 Tiles
 -----
 
-Tile ``i`` stands in row ``i/8`` and column ``i%8``, counted from the south-west corner, in orientation R0. The lane number is taken from the tile's instance name, and the tiles themselves are found by their master ``che_tile``. Column ``c`` begins at ``8.046 + c x 83.052`` um, and the rows begin at 24.03 um and 107.19 um.
+Tile ``i`` stands in row ``i/8`` and column ``i%8``, counted from the south-west corner, in orientation R0. The lane number is taken from the tile's instance name, and the tiles themselves are found by their master ``che_tile``. Column ``c`` begins at ``8.046 + c x 69.876`` um, and the rows begin at 24.03 um and 93.96 um.
 
 A tile's inputs and its statistics outputs are on its south edge, its estimates leave on its north edge, and its clock pin is at the middle of its west edge. The lane feed of a lower tile is in the south strip right below it. The lane feed of an upper tile is also in the south strip, and its wires cross the lower tile on M6 and M7 to reach the channel between the rows.
 
 SRAMs
 -----
 
-The three ``fakeram_256x64`` coefficient stores and the ``fakeram_256x128`` statistics store stand in one row at the top of the south strip, centred on the tile array, the coefficient stores to the west. Each is turned to R90, which puts its pins, all on one edge of its view, on its south side. The row runs from x = 225.18 um to 447.33 um with gaps of 4.05 um, and from y = 6.21 um to 22.93 um.
+The three ``fakeram_256x64`` coefficient stores and the ``fakeram_256x128`` statistics store stand in one row at the top of the south strip, centred on the tile array, the coefficient stores to the west. Each is turned to R90, which puts its pins, all on one edge of its view, on its south side. The row runs from x = 172.48 um to 394.63 um with gaps of 4.05 um, and from y = 6.21 um to 22.93 um.
 
 The pins face the feed band below the SRAMs rather than the tiles, because the input port registers of lanes 2 to 5 and 10 to 13 must stand within a few microns of their pins on the south edge. The band holds those registers, the SRAM address, data and output registers and the four regional copies of the coefficient word. Its top 1.08 um is a halo, which leaves 19 rows.
 
@@ -195,7 +195,7 @@ The SoC feeds the M9 straps from bumps on a 50 um pitch for each rail, with the 
    * - VSS
      - x = 37.5 + 50i, y = 47.2 + 50j
 
-For static IR analysis each bump is taken as three points 8 um apart along its strap, under a pad of 16 um. The top is allowed 1.5% of static drop and each tile 0.5%. The SRAMs draw 4 mW (256x64) and 7 mW (256x128).
+For static IR analysis each bump is taken as three points 8 um apart along its strap, under a pad of 16 um. ``make bumps-top`` writes these points for the die of the current floorplan into the sign-off configuration. The top is allowed 1.5% of static drop and each tile 0.5%. The SRAMs draw 4 mW (256x64) and 7 mW (256x128).
 
 Clock
 -----

@@ -77,3 +77,8 @@ check-top-slvt_share: $(TOP)/5_place.odb
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" DEF=$(TOP)/5_place.def \
 	  $(OPENROAD) scripts/slvt_share.tcl > $(TOP)/logs/check_slvt_share.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|Error)|^SLVT' $(TOP)/logs/check_slvt_share.log; exit $$status
+
+# IR feed points of the sign-off configuration, from the die of the floorplan
+.PHONY: bumps-top
+bumps-top: $(TOP)/1_floorplan.odb
+	python3 scripts/bump_sources.py $$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit}' $(TOP)/1_floorplan.def) > signoff/che_top.bumps.toml
