@@ -311,7 +311,14 @@ module che_cfg (
     end
     if (stat_stage_write) begin
       stat_stage_port <= port;
-      stat_stage_data[32*stat_word +: 32] <= data;
+    end
+
+    // words are staged through constant selects. A variable select here is written
+    // out by synthesis as a shift by a negative amount, which some simulators misread
+    for (int q = 0; q < 3; q++) begin
+      if (stat_stage_write && stat_word == 2'(q)) begin
+        stat_stage_data[32*q +: 32] <= data;
+      end
     end
   end
 
