@@ -69,6 +69,7 @@
       "+test=full_scale",
       "+test=default_set",
       "+test=errors",
+      "+test=ports",
       "+test=random +seed=1",
       "+test=random +seed=2 +hclk_ns=1.7",
       "+test=random +seed=3 +hclk_ns=3.1"

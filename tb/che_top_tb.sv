@@ -1256,6 +1256,14 @@ module che_top_tb;
     write_word(row_address(151, 3), rng.word());
     read_row(150);
 
+    // hresetn with the bus idle; the write offered while it is low must leave nothing to run after the release
+    reset_probe = ds_address(5);
+    hreset_request = 5;
+    while (hreset_request > 0 || hresetn !== 1'b1) @(negedge hclk);
+    reset_probe = -1;
+    repeat (8) @(negedge hclk);
+    check_word(ds_address(5));
+
     stop_feeder();
     wait_drained();
     foreach (pool[i]) read_known_row(pool[i]);
@@ -1601,6 +1609,74 @@ module che_top_tb;
     read_row(80);
   endtask
 
+  // every port's outstanding flag and history, and every threshold across a compute reset
+
+  task automatic test_ports();
+    che_plan p;
+    che_plan sweep [$];
+    write_word(ADDRESS_DEFAULT, 32'd2);
+    load_set(2, SET_SMOOTH);
+    load_set(7, SET_SHARP);
+
+    // each port sent twice more before its credit, so that its flag must outlast a rejection
+    for (int port = 0; port < PORTS; port++) begin
+      send(plan(port, 12));
+      for (int i = 0; i < 2; i++) begin
+        p = plan(port, 12);
+        p.beats = 1;
+        p.force_send = 1;
+        send(p);
+      end
+    end
+    wait_drained();
+    check_status();
+    clear_status(4'b1111);
+
+    // thresholds
+    for (int i = 0; i < 15; i++) write_word(ds_address(i), rng.word());
+    for (int j = 0; j < 7; j++) write_word(snr_address(j), rng.word());
+    for (int i = 0; i < 15; i++) check_word(ds_address(i));
+    for (int j = 0; j < 7; j++) check_word(snr_address(j));
+
+    // compute reset, after which every row holds set 7 and no port has history
+    assert_compute_reset();
+    wait_cycles(8);
+    release_compute_reset();
+    wait_ready();
+    for (int i = 0; i < 15; i++) check_word(ds_address(i));
+    for (int j = 0; j < 7; j++) check_word(snr_address(j));
+    check_word(ADDRESS_WEIGHT);
+    check_word(ADDRESS_DEFAULT);
+    write_word(ADDRESS_DEFAULT, 32'd2);
+
+    // every port takes the default set again. The row two ports ahead is read at the start of each
+    // burst, so that the update of the burst before is written while the bus holds that row's address
+    for (int port = 0; port < PORTS; port++) begin
+      p = plan(port, 16);
+      sweep.push_back(p);
+      send(p);
+    end
+    foreach (sweep[port]) begin
+      wait_started(sweep[port], 1);
+      if (port + 2 < PORTS) check_word(row_address(port + 2, 0));
+    end
+    wait_drained();
+
+    // each port cut by a gap and taken again at once
+    for (int port = 0; port < PORTS; port++) begin
+      for (int i = 0; i < 2; i++) begin
+        p = plan(port, 12);
+        p.beats = 2;
+        p.gap = 1;
+        send(p);
+      end
+    end
+    wait_drained();
+    check_status();
+    read_row(0);
+    read_row(PORTS - 1);
+  endtask
+
   // random traffic, errors and accesses
 
   task automatic test_random();
@@ -1700,6 +1776,7 @@ module che_top_tb;
       "full_scale": test_full_scale();
       "default_set": test_default_set();
       "errors": test_errors();
+      "ports": test_ports();
       "random": test_random();
       default: fail($sformatf("no test named %s", test));
     endcase
