@@ -95,10 +95,11 @@ ci-flow: place-tile
 
 -include flow/top/top.mk
 
-# function checks by the sign-off command, each in its own folder
+# function checks by the sign-off command, each in its own folder; mutants are
+# drawn over both levels by the top's bench
 .PHONY: function-top function-tile ci tools-present simulate-top test-taps
 function-top:
-	signoff run signoff/che_top.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_top
+	signoff run signoff/che_top.toml -j 8 --only lock,design,bench,mutants --out build/ci/function_top
 
 function-tile:
 	signoff run signoff/che_tile.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_tile
