@@ -1,0 +1,58 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the slow corner (SS) with 5% OCV and 30 ps setup uncertainty, ideal clocks, placement parasitics. Overflow and DRC columns stay empty until the first global and detailed routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - tile
+     - placement
+     - +106.7
+     - 0
+     - +20.4
+     -
+     -
+     - 3,723 core
+     - `r01 tile first placement <r01_tile_first_placement.rst>`_
+   * - r02
+     - top
+     - placement
+     - -27.8
+     - -27.8
+     - +18.1
+     -
+     -
+     - 133,057 die
+     - `r02 top first placement <r02_top_first_placement.rst>`_
+   * - r03
+     - tile
+     - placement
+     - +81.0
+     - 0
+     - +20.0
+     -
+     -
+     - 3,691 core
+     - `r03 tile stage balance <r03_tile_stage_balance.rst>`_
+   * - r04
+     - top
+     - placement
+     - +59.6
+     - 0
+     - +18.0
+     -
+     -
+     - 97,244 die
+     - `r04 trial netlist placed <r04_trial_netlist_placed.rst>`_
