@@ -97,7 +97,7 @@ ci-flow: place-tile
 
 # function checks by the sign-off command, each in its own folder; mutants are
 # drawn over both levels by the top's bench
-.PHONY: function-top function-tile ci tools-present simulate-top test-taps
+.PHONY: function-top function-tile ci tools-present simulate-top test-taps reset-check
 function-top:
 	signoff run signoff/che_top.toml -j 8 --only lock,design,bench,mutants --out build/ci/function_top
 
@@ -105,7 +105,7 @@ function-tile:
 	signoff run signoff/che_tile.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_tile
 
 # continuous integration, the test command
-CI_STEPS := function-top function-tile simulate-top test-taps test-tile-checks test-top-checks ci-flow \
+CI_STEPS := function-top function-tile simulate-top test-taps reset-check test-tile-checks test-top-checks ci-flow \
   $(addprefix check-tile-,$(TILE_CHECKS)) equivalence-tile views-tile early-tile \
   place-top checks-top check-top-register_fanout check-top-slvt_share early-top
 ci:
@@ -130,3 +130,9 @@ test-taps: build/sim/taps.log
 
 build/sim/taps.log: $(TILE_RTL) tb/che_tile_taps_tb.f tb/che_tile_taps_tb.sv tb/che_bench_pkg.sv model/che_model.sv
 	$(call simulate,tb/che_tile_taps_tb.f,che_tile_taps_tb,$@,)
+
+# four states from power-up: no control output is unknown in reset or after it
+reset-check: build/sim/reset_check.log
+
+build/sim/reset_check.log: $(TOP_RTL) tb/che_reset_check_tb.f tb/che_reset_check_tb.sv
+	$(call simulate,tb/che_reset_check_tb.f,che_reset_check_tb,$@,)

@@ -36,7 +36,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - The history bit of a port in the statistics SRAM has no reset. From an all-ones start the first burst of port 7 uses set 127 and averages from full scale. In four states an X set index reaches the coefficient SRAM address and the memory model writes X over the array.
      - serious
      - 256 history flops cleared by ``rst_n`` and read with the header. A port with no history, or a burst with ``ls_init``, takes the default set, and its update writes ``S' = X``.
-     - bench run ``test=default_set``; gate-level runs from random and all-ones starts and the four-state reset check, both with the first routed layout
+     - bench run ``test=default_set``; four-state reset check on the RTL (``make reset-check``, run r05); gate-level runs from random and all-ones starts and the reset check on the netlist, with the first routed layout
    * - R6
      - A delay line gated by the incoming valid stops shifting after a burst's last beat. One burst of ``nsc = 12`` followed by idle gives wrong estimates for beats 44 to 47. Back-to-back traffic hides it.
      - serious
@@ -46,7 +46,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - A clock group gated by its valid gets no edge during reset, so ``est_sop`` stays X after reset.
      - minor
      - Each clock gate's enable is the group's valid or the domain's reset.
-     - four-state reset check, with the first routed layout
+     - four-state reset check on the RTL (``make reset-check``, run r05); on the netlist with the first routed layout
    * - R8
      - Full-scale input over an 816-subcarrier burst needs 31, 32, 32 and 33 bits for the four sums, plus the set, against a 128-bit row.
      - minor

@@ -56,3 +56,13 @@ One row for each run that decided something. Figures are at the slow corner (SS)
      -
      - 97,244 die
      - `r04 trial netlist placed <r04_trial_netlist_placed.rst>`_
+   * - r05
+     - top
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r05 four-state reset check <r05_reset_check.rst>`_
