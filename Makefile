@@ -40,6 +40,29 @@ $(TILE)/3_pdn.odb: $(TILE)/2_scan.odb flow/tile/pdn.tcl
 $(TILE)/4_place.odb $(TILE)/4_place.def $(TILE)/4_place.v &: $(TILE)/3_pdn.odb flow/tile/place.tcl
 	$(call layout,flow/tile/place.tcl,$(TILE)/logs/4_place.log)
 
+# scan chains, clock tree, routing and the final layout
+.PHONY: stitch-tile cts-tile route-tile gds-tile
+stitch-tile: $(TILE)/4_1_stitch.odb
+cts-tile: $(TILE)/4_2_cts.odb
+route-tile: $(TILE)/5_route.odb
+gds-tile: $(TILE)/6_final.gds
+
+$(TILE)/4_1_stitch.odb $(TILE)/4_1_stitch.def &: $(TILE)/4_place.odb flow/tile/scan_stitch.tcl
+	$(call layout,flow/tile/scan_stitch.tcl,$(TILE)/logs/4_1_stitch.log)
+
+$(TILE)/4_2_cts.odb $(TILE)/4_2_cts.def &: $(TILE)/4_1_stitch.odb flow/tile/cts.tcl $(TILE_SDC)
+	$(call layout,flow/tile/cts.tcl,$(TILE)/logs/4_2_cts.log)
+
+$(TILE)/5_route.odb $(TILE)/5_route.def &: $(TILE)/4_2_cts.odb flow/tile/route.tcl
+	$(call layout,flow/tile/route.tcl,$(TILE)/logs/5_route.log)
+
+$(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v &: $(TILE)/5_route.odb flow/tile/final.tcl
+	$(call layout,flow/tile/final.tcl,$(TILE)/logs/6_final.log)
+
+$(TILE)/6_final.gds: $(TILE)/6_final.def flow/tile/merge_gds.py
+	klayout -zz -r flow/tile/merge_gds.py -rd def_file=$(TILE)/6_final.def -rd gds=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 > $(TILE)/logs/6_gds.log 2>&1 || (tail -30 $(TILE)/logs/6_gds.log; false)
+
 # placed timing by mode and corner
 timing-tile: $(foreach mode,func shift,$(foreach corner,ss ff,$(TILE)/reports/4_place_$(mode)_$(corner).txt))
 

@@ -66,3 +66,13 @@ One row for each run that decided something. Figures are at the slow corner (SS)
      -
      -
      - `r05 four-state reset check <r05_reset_check.rst>`_
+   * - r06
+     - tile
+     - GDS
+     - +54.2
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0
+     - 2,366 cells
+     - `r06 tile routed <r06_tile_routed.rst>`_
