@@ -1,6 +1,6 @@
 source constraints/che_tile_func.sdc
 
-# Synthesis only: the pipeline stages are built for 500 ps. With a 570 ps
+# synthesis only: the pipeline stages are built for 500 ps. With a 570 ps
 # target the carry chains of the final add come out slower, and its placed
 # slack falls about 100 ps below that of the first multiply stage, whose
 # carry-save depth does not change.

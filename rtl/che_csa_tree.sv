@@ -49,7 +49,7 @@ module che_csa_tree #(
     assign node[row] = rows[row];
   end
 
-  // Each level compresses groups of three rows and passes the rest on.
+  // each level compresses groups of three rows and passes the rest on.
   // che_pkg::tree_bits follows the same grouping to find constant bits.
   for (genvar level = 0; level < LEVELS; level++) begin : tree_level
     localparam int COUNT = rows_left(level);

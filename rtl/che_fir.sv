@@ -25,7 +25,7 @@ module che_fir #(
   localparam int SUM_ROWS = TAP_ROWS * TAPS + 1;
   localparam int SUM_GROUPS = 2;
 
-  // Each carry-save product stands for the product plus this offset, which
+  // each carry-save product stands for the product plus this offset, which
   // the Baugh-Wooley rows leave. The rounding row takes it out again and adds
   // 511. The last half unit of the rounding is added in the final adder.
   localparam logic [SUM_WIDTH-1:0] PRODUCT_OFFSET = SUM_WIDTH'((1 << (PRODUCT_WIDTH - 1)) - (1 << (SAMPLE_WIDTH - 1)) - (1 << (COEF_WIDTH - 1)));
@@ -239,7 +239,7 @@ module che_fir #(
   localparam logic [SUM_WIDTH-1:0] FINAL_SUM_ONES = outside_ones(FINAL_BITS[2], FINAL_SUM_LOW, FINAL_SUM_HIGH);
   localparam logic [SUM_WIDTH-1:0] FINAL_CARRY_ONES = outside_ones(FINAL_BITS[3], FINAL_CARRY_LOW, FINAL_CARRY_HIGH);
 
-  // Sum of the products with the rounding row. At edge 10 the rows of all
+  // sum of the products with the rounding row. At edge 10 the rows of all
   // taps go through SUM_GROUPS trees, which leave a pair each, and at edge
   // 11 the pairs are compressed to one.
   logic sum_clk;
@@ -356,8 +356,8 @@ module che_fir #(
       .carry (final_carry)
     );
 
-    // The pair holds S + 511, with a low part L of ten bits and a high part H.
-    // The estimate is H plus one if L carries out, or if L is 1023 (a tie)
+    // the pair holds S + 511, with a low part L of ten bits and a high part H.
+    // the estimate is H plus one if L carries out, or if L is 1023 (a tie)
     // and H is not negative, which is S >= 0. The carry out of L, the tie and
     // the sign of H are found here, so that the increment is ready at the
     // start of the final add.

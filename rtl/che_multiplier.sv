@@ -115,7 +115,7 @@ module che_multiplier
     second_coefficient <= first_coefficient[COEF_WIDTH-1:SECOND_END];
   end
 
-  // The last rows go to the filter sum with the pair, which compresses
+  // the last rows go to the filter sum with the pair, which compresses
   // them together with the other taps.
   assign product_rows[0] = PRODUCT_WIDTH'(second_sum) << SECOND_SUM_LOW;
   assign product_rows[1] = PRODUCT_WIDTH'(second_carry) << SECOND_CARRY_LOW;

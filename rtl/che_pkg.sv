@@ -34,7 +34,7 @@ package che_pkg;
   localparam int CORRELATION_WIDTH = 28;
   localparam int RESIDUAL_WIDTH = 29;
 
-  // Bits of the two rows that che_csa_tree leaves from rows whose bits are
+  // bits of the two rows that che_csa_tree leaves from rows whose bits are
   // variable or constant one, and else constant zero. The result holds the
   // variable bits of the sum and carry rows, then their constant ones.
   // Carry-save registers hold only the variable bits.

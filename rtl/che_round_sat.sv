@@ -39,7 +39,7 @@ module che_round_sat
     .gated_clk   (round_clk)
   );
 
-  // The high part H comes as propagate and generate bits and four-bit
+  // the high part H comes as propagate and generate bits and four-bit
   // blocks, with the flags of the increment. H takes one if the low part
   // carries out, or if it is a tie and H is not negative.
   for (genvar half = 0; half < 2; half++) begin : half_round

@@ -156,7 +156,7 @@ module che_tile_stats
     end
   end
 
-  // Each product reads its own copy of the estimate and of the previous
+  // each product reads its own copy of the estimate and of the previous
   // one, so that an operand bit drives eight partial products.
   always_ff @(posedge operand_clk) begin
     power_i <= estimate_i;
@@ -291,7 +291,7 @@ module che_tile_stats
     end
   end
 
-  // A burst's first estimate starts the sums afresh. Each sum has a copy
+  // a burst's first estimate starts the sums afresh. Each sum has a copy
   // of the flag for every byte, so that no flag drives a whole sum.
   always_ff @(posedge term_clk) begin
     if (reset) begin

@@ -16,7 +16,7 @@ source flow/common/rc.tcl
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
-# A stage is every register first reached k edges after the coefficient input
+# a stage is every register first reached k edges after the coefficient input
 # register, forward from coef_data through all registers. It stands at edge
 # 6 + k, as the coefficient input register stands at edge 6.
 set frontier {}

@@ -1,4 +1,4 @@
-# The stream inputs leave about 350 ps and the estimate outputs 550 ps inside the block, so their
+# the stream inputs leave about 350 ps and the estimate outputs 550 ps inside the block, so their
 # port registers are set down in the rows nearest their pins and held there during global placement.
 
 # the registers that take a port's data, or drive it, through at most a few gates

@@ -7,7 +7,7 @@ read_db $build/1_floorplan.odb
 read_sdc constraints/${design}_func.sdc
 
 # each plain flop becomes its scan twin under the same name, shift enable on scan_en
-# The scan input takes the flop's own output until the chains are stitched by location
+# the scan input takes the flop's own output until the chains are stitched by location
 # after global placement, so that no data pin is left open.
 set block [ord::get_db_block]
 set shift_enable [[$block findBTerm scan_en] getNet]
