@@ -74,5 +74,5 @@ One row for each run that decided something. Figures are at the slow corner (SS)
      - +14.8 (FF)
      - 0
      - 0
-     - 2,366 cells
+     - 2,366 cell area
      - `r06 tile routed <r06_tile_routed.rst>`_
