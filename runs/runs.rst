@@ -76,3 +76,13 @@ One row for each run that decided something. Figures are at the slow corner (SS)
      - 0
      - 2,366 cell area
      - `r06 tile routed <r06_tile_routed.rst>`_
+   * - r07
+     - tile
+     - sign-off
+     - +54.2
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0
+     - 3,823 die
+     - `r07 tile sign-off <r07_tile_signoff.rst>`_
