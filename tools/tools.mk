@@ -55,8 +55,8 @@ SIM := poppy
 # simulation of a bench in four states: $(call simulate,FILE_LIST,TOP,LOG,PLUSARGS)
 # a run passes when the simulator exits 0 and the bench's last word is BENCH PASS
 define simulate
-	mkdir -p $(dir $(3)) build/sim/cache
+	mkdir -p $(dir $(3)) $(SIM_DIR)/cache
 	$(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps --threads 1 --build-threads $(THREADS) \
-	  --cache build/sim/cache $(4) --seed 1 > $(3) 2>&1 || (tail -30 $(3); false)
+	  --cache $(SIM_DIR)/cache $(4) --seed 1 > $(3) 2>&1 || (tail -30 $(3); false)
 	grep -v '^-' $(3) | tail -1 | grep -q '^BENCH PASS' || (tail -30 $(3); false)
 endef
