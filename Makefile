@@ -8,6 +8,8 @@ design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json,sys; print(
 LIBS_SS = $(shell echo 'source flow/common/platform.tcl; puts $$libs(ss)' | tclsh)
 
 # tile
+SIM_DIR ?= build/sim
+
 TILE ?= build/che_tile
 export TILE_BUILD = $(TILE)
 TILE_RTL ?= $(call design_files,designs/che_tile.json)
@@ -143,19 +145,19 @@ tools-present:
 bench_plusargs = $(shell python3 -c 'import json, sys; print(json.load(open("designs/che_top.json"))["bench"]["plusargs"][int(sys.argv[1])])' $(1))
 TOP_RUN_COUNT := $(shell python3 -c 'import json; print(len(json.load(open("designs/che_top.json"))["bench"]["plusargs"]))')
 TOP_RUNS := $(shell seq 0 $$(($(TOP_RUN_COUNT) - 1)))
-simulate-top: $(foreach run,$(TOP_RUNS),build/sim/top/run_$(run).log)
+simulate-top: $(foreach run,$(TOP_RUNS),$(SIM_DIR)/top/run_$(run).log)
 
-build/sim/top/run_%.log: $(TOP_RTL) tb/che_top_tb.f tb/che_top_tb.sv tb/che_bench_pkg.sv model/che_model.sv designs/che_top.json
+$(SIM_DIR)/top/run_%.log: $(TOP_RTL) tb/che_top_tb.f tb/che_top_tb.sv tb/che_bench_pkg.sv model/che_model.sv designs/che_top.json
 	$(call simulate,tb/che_top_tb.f,che_top_tb,$@,$(call bench_plusargs,$*))
 
 # the tile at three, four and five taps against the model
-test-taps: build/sim/taps.log
+test-taps: $(SIM_DIR)/taps.log
 
-build/sim/taps.log: $(TILE_RTL) tb/che_tile_taps_tb.f tb/che_tile_taps_tb.sv tb/che_bench_pkg.sv model/che_model.sv
+$(SIM_DIR)/taps.log: $(TILE_RTL) tb/che_tile_taps_tb.f tb/che_tile_taps_tb.sv tb/che_bench_pkg.sv model/che_model.sv
 	$(call simulate,tb/che_tile_taps_tb.f,che_tile_taps_tb,$@,)
 
 # four states from power-up: no control output is unknown in reset or after it
-reset-check: build/sim/reset_check.log
+reset-check: $(SIM_DIR)/reset_check.log
 
-build/sim/reset_check.log: $(TOP_RTL) tb/che_reset_check_tb.f tb/che_reset_check_tb.sv
+$(SIM_DIR)/reset_check.log: $(TOP_RTL) tb/che_reset_check_tb.f tb/che_reset_check_tb.sv
 	$(call simulate,tb/che_reset_check_tb.f,che_reset_check_tb,$@,)

@@ -1,5 +1,5 @@
 set design che_top
-set build build/che_top
+set build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/che_top"}]
 
 # hardened tile views; TILE_VIEWS points elsewhere before the tile is placed
 set tile_views build/che_tile/views

@@ -1,5 +1,6 @@
 # top level
-TOP := build/che_top
+TOP ?= build/che_top
+export TOP_BUILD = $(TOP)
 TOP_RTL ?= $(call design_files,designs/che_top.json)
 TOP_SDC := constraints/che_top_func.sdc constraints/che_top_shift.sdc
 TOP_SETTINGS := flow/common/platform.tcl flow/common/rc.tcl flow/common/derates.sdc flow/top/plan.tcl flow/top/libraries.tcl
