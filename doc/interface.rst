@@ -111,6 +111,12 @@ Ports
      - north
      - clk
      - port of the burst
+   * - ``est_nsc``
+     - out
+     - 10
+     - north
+     - clk
+     - subcarriers in each sweep of the burst
    * - ``est_data``
      - out
      - 512
@@ -149,7 +155,7 @@ Stream input
 
 A burst is one SRS port of one UE, sounded on all 64 antennas. Lane ``i`` carries antennas ``4i`` to ``4i+3`` in turn, so a burst is four sweeps of ``n`` comb subcarriers each (``n = ls_nsc``, 12 to 816), sent as ``4n`` beats on consecutive cycles with ``ls_valid`` high. Beat ``b`` of a burst carries sweep ``b / n`` and subcarrier ``k = b mod n`` on every lane. The header (``ls_port``, ``ls_nsc``, ``ls_init``) is valid with ``ls_sop`` on beat 0 and is ignored on other beats. ``ls_valid`` may fall only between bursts, and the next ``ls_sop`` may follow the last beat of a burst directly.
 
-The upstream block sends only while ``ls_ready`` is high. Beats offered while ``ls_ready`` is low are ignored. The upstream holds one credit for each of the 256 ports whenever ``ls_ready`` rises, spends a port's credit on each burst of that port, and so has at most one burst of a port outstanding.
+The upstream block sends only while ``ls_ready`` is high. Beats offered while ``ls_ready`` is low are ignored. ``ls_ready`` is high while the compute domain is out of reset and ``CONTROL.enable`` is 1. Software sets ``enable`` once the coefficient sets and the registers are loaded, and only a compute reset clears it, so no burst is taken with unloaded coefficients or thresholds. ``ls_ready`` then stays high until the next compute reset. The upstream holds one credit for each of the 256 ports whenever ``ls_ready`` rises, spends a port's credit on each burst of that port, and so has at most one burst of a port outstanding.
 
 Header acceptance
 ~~~~~~~~~~~~~~~~~
@@ -164,7 +170,9 @@ Otherwise the burst is rejected (see Protocol errors). A beat with ``ls_valid`` 
 Estimates
 ~~~~~~~~~
 
-Every accepted beat produces one estimate beat. The latency is counted from the input port register to the output port register. A beat on ``ls_*`` at rising edge ``t`` is captured by the input port register at that edge, and its estimate is captured by the output port register at edge ``t + 16`` and so stands on ``est_*`` from that edge until edge ``t + 17``, for every tap count and with no stall. The latency is therefore 16 cycles. ``est_valid`` is high exactly in the cycles that follow such edges. ``est_sop`` is high with the estimate of beat 0, and ``est_port`` holds the burst's port on every estimate beat. On cycles with ``est_valid`` low, ``est_sop`` is low and ``est_port`` and ``est_data`` keep the values of the last estimate beat. After a compute reset ``est_port`` is 0 and ``est_data`` is undefined until the first estimate. Because every lane carries the same beat, a sustained stream gives 16 estimates a cycle.
+Every accepted beat produces one estimate beat. The latency is counted from the input port register to the output port register. A beat on ``ls_*`` at rising edge ``t`` is captured by the input port register at that edge, and its estimate is captured by the output port register at edge ``t + 16`` and so stands on ``est_*`` from that edge until edge ``t + 17``, for every tap count and with no stall. The latency is therefore 16 cycles. ``est_valid`` is high exactly in the cycles that follow such edges. ``est_sop`` is high with the estimate of beat 0, and ``est_port`` and ``est_nsc`` hold the burst's port and ``ls_nsc`` on every estimate beat, so that the receiver can place estimate beat ``b`` at sweep ``b / est_nsc`` and subcarrier ``b mod est_nsc`` from the first beat. On cycles with ``est_valid`` low, ``est_sop`` is low and ``est_port``, ``est_nsc`` and ``est_data`` keep the values of the last estimate beat. After a compute reset ``est_port`` and ``est_nsc`` are 0 and ``est_data`` is undefined until the first estimate.
+
+A burst whose estimates number fewer than ``4 * est_nsc`` before the next ``est_sop`` was cut (see Protocol errors and Resets), and the receiver must discard it. The estimates of a burst cut by a compute reset simply stop, so a receiver that is reset with the block discards the partial burst it holds. Because every lane carries the same beat, a sustained stream gives 16 estimates a cycle.
 
 For lane ``i``, sweep ``a`` and subcarrier ``k`` let ``x[k]`` be the input sample of that lane and sweep, and ``c_t`` the taps of the coefficient word in use (see Coefficient selection). With ``T`` taps (``T = 5``):
 
@@ -184,7 +192,9 @@ Each estimate reads the word of variant ``v`` of the burst's set. Coefficient wo
 Statistics
 ~~~~~~~~~~
 
-For every completed burst the block forms four sums over all of its ``4n`` estimates on all 16 lanes. Each sum uses the top eight bits of I and Q as signed 8-bit numbers (``e8 = est[15:8]`` of I or Q, and ``x8`` likewise from the input sample of the same lane, sweep and subcarrier).
+For every completed burst the block forms four sums over all of its ``4n`` estimates on all 16 lanes. Each sum uses the top eight bits of I and Q as signed 8-bit numbers (``e8 = est[15:8]`` of I or Q, and ``x8`` likewise from the input samples of the same lane and sweep).
+
+The residual ``d`` measures the noise against one fixed smoother that is the same for every coefficient set, so that the SNR reading does not depend on the set in use. It is four times the difference between ``x8[k]`` and the smoother ``(x8[k-1] + 2*x8[k] + x8[k+1]) / 4``, which is ``d[k] = 2*x8[k] - x8[k-1] - x8[k+1]``, a 10-bit signed number for I and for Q. At the band edges the missing neighbour is replaced by its mirror inside the sweep, ``x8[-1] = x8[1]`` and ``x8[n] = x8[n-2]``.
 
 .. list-table::
    :header-rows: 1
@@ -202,10 +212,12 @@ For every completed burst the block forms four sums over all of its ``4n`` estim
      - sum over ``k >= 1`` of ``eQ8[k]*eI8[k-1] - eI8[k]*eQ8[k-1]``
      - 32 bits signed
    * - ``R``
-     - sum of ``(eI8 - xI8)^2 + (eQ8 - xQ8)^2``, differences of 9 bits
-     - 33 bits unsigned
+     - sum of ``dI[k]^2 + dQ[k]^2``
+     - 35 bits unsigned
 
-``Cr`` and ``Ci`` are the lag-one correlation inside each sweep, so ``k - 1`` is always in the same sweep. The widths hold full-scale input at ``n = 816``. Each sum is then scaled to its field width by dropping its two lowest bits: ``XP = P >> 2`` (29 bits), ``XCr = Cr >>> 2`` and ``XCi = Ci >>> 2`` (30 bits signed), ``XR = R >> 2`` (31 bits).
+``Cr`` and ``Ci`` are the lag-one correlation inside each sweep, so ``k - 1`` is always in the same sweep. The widths hold full-scale input at ``n = 816``.
+
+Each sum is then brought to the scale of the longest burst and to its field width. Let ``g`` be the largest whole number for which ``n * 2^g <= 816`` (6 for ``n`` = 12, 0 for ``n`` above 408). Then ``XP = (P << g) >> 2`` (29 bits), ``XCr = (Cr << g) >>> 2`` and ``XCi = (Ci << g) >>> 2`` (30 bits signed), and ``XR = (R << g) >> 4`` (31 bits). A sum of ``4n`` terms shifted by ``g`` is never larger than full scale at 816 subcarriers, so every value fits its field. Bursts of different lengths therefore weigh alike in the running average, and a short burst keeps enough low bits for the average to follow a change.
 
 Running average
 ~~~~~~~~~~~~~~~
@@ -223,6 +235,8 @@ The new set is chosen from ``S'``:
 * ``set = ds_bin * 8 + snr_bin``.
 
 A low correlation against power means a large delay spread, so ``ds_bin`` rises with the delay spread and ``snr_bin`` with the SNR. Thresholds need not be sorted, because each bin counts the thresholds that are met. All products are exact.
+
+For white noise of variance ``s2`` in each of I and Q of the 8-bit samples, each term of ``R`` has the mean ``12 * s2``, while a term of ``P`` is about the channel power ``2 * s2 * SNR`` once the estimate is smoothed. With the scaling above, ``S'P / S'R`` is then about ``(2/3) * SNR``, so the threshold for an SNR boundary of ``q`` (as a power ratio) is ``SNR_THRESHOLD = 256 * (2/3) * q``, about ``171 * q``. The smoother's own error on a channel that is not flat adds to ``R``, so at large delay spreads the reading is lower than the true SNR, by the same amount for every set.
 
 The row ``{S'R, S'Ci, S'Cr, S'P, 0, set}`` is then written and the port gets history.
 
@@ -268,7 +282,7 @@ Resets
 * the registers return to their reset values and the AHB staging registers are emptied;
 * AHB accesses to the block end with an ERROR response.
 
-The memories keep their contents, so the coefficient sets survive a compute reset. ``ls_ready`` rises no later than 6 cycles after ``rst_n`` is released at the pin, once the tiles and the sequencer have left reset. A beat with ``ls_sop`` in the first cycle that ``ls_ready`` is high is accepted.
+The memories keep their contents, so the coefficient sets survive a compute reset. The registers do not, and ``CONTROL.enable`` returns to 0, so software must load the registers again and set ``enable`` before the stream resumes. ``ls_ready`` rises once the tiles and the sequencer have left reset and ``enable`` is 1. ``ls_ready`` rises no later than 3 ``clk`` cycles after the OKAY response of the write that sets ``enable``. A beat with ``ls_sop`` in the first cycle that ``ls_ready`` is high is accepted.
 
 ``hresetn`` resets the AHB port only. While it is low, ``hreadyout`` is high, ``hresp`` is OKAY and no transfer is taken. An access whose request had already crossed to the compute domain completes there, so a whole-row memory write is either done or not done. Staging registers are emptied, which drops a row that was partly written. The stream is not affected. A transfer whose address phase is in the first ``hclk`` cycle after ``hresetn`` is released is taken.
 
@@ -312,6 +326,11 @@ Offsets are from the block's base address.
      - RW1C, RO
      - 0x00000000
      - sticky flags ``gap`` (bit 0), ``sop`` (1), ``nsc`` (2), ``busy`` (3), cleared by writing 1; ``port`` in bits 15:8 (RO), the port of the latest error
+   * - 0x0010
+     - ``CONTROL``
+     - RW1S
+     - 0x00000000
+     - ``enable`` in bit 0, set by writing 1 and cleared only by a compute reset; ``ls_ready`` is low while it is 0
    * - 0x0040 + 4i
      - ``DS_THRESHOLD[i]``, i = 0 to 14
      - RW

@@ -35,7 +35,7 @@ Units
      - rounding half away from zero and saturation to 16 bits
    * - ``che_tile_stats``
      - tile
-     - power, lag-one correlation and residual power, with a snapshot register
+     - power, lag-one correlation and the residual against a fixed smoother, with a snapshot register
    * - ``che_ahb_port``
      - top
      - AHB-Lite protocol and the fabric half of the crossing
@@ -59,7 +59,7 @@ Units
      - sum of the sixteen tiles' statistics
    * - ``che_cov_update``
      - top
-     - running average ``S' = S + ((X - S) >>> w)``
+     - scaling to the longest burst and the running average ``S' = S + ((X - S) >>> w)``
    * - ``che_set_select``
      - top
      - delay-spread and SNR bins against the thresholds
@@ -165,7 +165,7 @@ Memories
 
 The three coefficient SRAMs hold 128 sets of five variants. Variant ``v`` of set ``s`` is in SRAM ``v/2`` at row ``{v mod 2, s}``, so half of the third SRAM is unused. Every beat reads one SRAM, chosen by its variant, so with five taps the middle SRAM is read on all but three beats of a sweep, and the AHB port writes a coefficient word in one of those free cycles.
 
-The statistics SRAM holds one 128-bit row for each port, with the averaged power, lag-one correlation and residual power, and the selected set. The row layout and the scaling are given in the interface document. Full-scale sums over an 816-subcarrier burst need 31, 32, 32 and 33 bits, 128 bits before the 7-bit set is added. Each field therefore drops its two lowest bits, eight in all. A field's lowest kept bit is worth four units of the top-eight-bit products, which is below the noise of any realistic estimate.
+The statistics SRAM holds one 128-bit row for each port, with the averaged power, lag-one correlation and residual power, and the selected set. The row layout and the scaling are given in the interface document. Full-scale sums over an 816-subcarrier burst need 31, 32, 32 and 35 bits. Each field therefore drops its two lowest bits, and the residual four, so that the row holds 121 bits before the 7-bit set is added. Before the bits are dropped, the sums of a burst shorter than 409 subcarriers are shifted up to the scale of the longest burst, so a short burst keeps its low bits. A field's lowest kept bit is then worth at most four units of the top-eight-bit products at the longest burst, which is below the noise of any realistic estimate.
 
 The SRAMs have no reset and no write mask. The 256 history flops in ``che_stat_store`` are cleared by ``rst_n`` and read with the header, so a port's first burst after reset takes the default set whatever the SRAM holds. Staging registers of 64 and 128 bits on the compute side let the AHB port write a row whole.
 
@@ -174,7 +174,7 @@ The fakeram models have a typical view only. Their clock-to-output of 218 ps bec
 Statistics path and credit budget
 ---------------------------------
 
-The tile accumulates its four sums as its estimates pass edge 13, copies them to a snapshot register after the burst's last estimate, and sends them to the top in four beats. The top adds the sixteen tiles, reads the port's row, averages, runs the selection and writes the row. The credit leaves in the next cycle.
+The residual is taken from the input samples in delay line positions 3 to 5 while the beat is in position 4, with the burst's first and last flags choosing the mirrored neighbour, and is carried to edge 13 with the estimate. The tile accumulates its four sums as its estimates pass edge 13, copies them to a snapshot register after the burst's last estimate, and sends them to the top in four beats. The top adds the sixteen tiles, reads the port's row, scales the sums by the burst length, averages, runs the selection and writes the row. The credit leaves in the next cycle.
 
 The selection makes 22 comparisons with one shared multiplier of 16 x 31 bits, pipelined over several cycles, rather than 22 multipliers. The credit budget is 64 cycles after the last estimate at the output port, and the path is designed to use about 45. The shortest burst is 48 beats, so the update path takes one burst's statistics every 48 cycles and keeps the port of each burst in a short queue.
 
@@ -201,6 +201,8 @@ Clocks, resets and modes
      - AHB-Lite port
 
 The clocks are asynchronous. An AHB access crosses by a four-phase request and acknowledge through ``che_sync``, with the address and data held stable while the request is high. Each crossing path has a ``set_max_delay`` of 1.0 ns and no hold check. The compute half reports an ``armed`` flag, which is low in reset and rises only after the request has been seen low, so that a request from before a compute reset is never served twice.
+
+``ls_ready`` is the registered AND of the tiles' release from reset and ``CONTROL.enable``, which lives in ``che_cfg`` and is cleared with the other registers by the compute reset. The stream therefore waits for software after every compute reset, since the thresholds, weight and default set have returned to their reset values.
 
 Every flip-flop is reset synchronously or not at all, because ASAP7 scan flops have no asynchronous reset. ``rst_n`` is asynchronous at its pin and passes through ``che_reset_sync``, so the clock must run while it is asserted. The tiles receive a registered copy of the synchronized reset. ``hresetn`` is released synchronously to ``hclk``, as AMBA requires, so the AHB port uses it directly as a synchronous reset and times it like the other AHB inputs. Only the copy sent to the compute domain is synchronized, and it empties the staging registers.
 
