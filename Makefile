@@ -75,11 +75,11 @@ $(TILE)/reports/4_place_%.txt: $(TILE)/4_place.odb flow/tile/timing.tcl $(TILE_S
 
 # abstract and timing views for the top, one corner a session
 $(TILE)/views/che_tile.lef $(TILE)/views/che_tile_ss.lib: export CORNER = ss
-$(TILE)/views/che_tile.lef $(TILE)/views/che_tile_ss.lib &: $(TILE)/4_place.odb flow/tile/views.tcl constraints/che_tile_func.sdc
+$(TILE)/views/che_tile.lef $(TILE)/views/che_tile_ss.lib &: $(TILE)/6_final.odb flow/tile/views.tcl constraints/che_tile_func.sdc
 	$(call layout,flow/tile/views.tcl,$(TILE)/logs/5_views_ss.log)
 
 $(TILE)/views/che_tile_%.lib: export CORNER = $*
-$(TILE)/views/che_tile_tt.lib $(TILE)/views/che_tile_ff.lib: $(TILE)/views/che_tile_%.lib: $(TILE)/4_place.odb flow/tile/views.tcl constraints/che_tile_func.sdc
+$(TILE)/views/che_tile_tt.lib $(TILE)/views/che_tile_ff.lib: $(TILE)/views/che_tile_%.lib: $(TILE)/6_final.odb flow/tile/views.tcl constraints/che_tile_func.sdc
 	$(call layout,flow/tile/views.tcl,$(TILE)/logs/5_views_$*.log)
 
 # the tile's own checks on the placed design, one target each

@@ -21,6 +21,8 @@ read_sdc constraints/${design}_func.sdc
 set_propagated_clock [all_clocks]
 source flow/common/rc.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
 set report $build/reports/6_final
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report.setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report.hold.rpt

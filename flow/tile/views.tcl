@@ -11,7 +11,7 @@ foreach file $cell_lefs {
 foreach file $libs($corner) {
   read_liberty $file
 }
-read_db $build/4_place.odb
+read_db $build/6_final.odb
 
 # the slow library's driver on the clock port would enter every arc of the model, so the
 # views are timed from a copy of the constraints without the driving cells.
@@ -26,16 +26,17 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
+set ::clock_tree_built 1
 read_sdc $views/${design}_views.sdc
-source flow/common/rc.tcl
-
-# the placed tile has no clock tree yet. A stock tree, built in this session and not kept,
-# gives the model an insertion delay and real clock slews in place of the bare gated nets.
-set_dont_use $dont_use_layout
-clock_tree_synthesis -no_gate_clones
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# routed wires, extracted
+source flow/common/rc.tcl
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views/${design}_${corner}.spef
+read_spef $views/${design}_${corner}.spef
 report_clock_skew > $views/${design}_${corner}_clock.rpt
+report_clock_latency > $views/${design}_${corner}_latency.rpt
 
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "ss"} {
