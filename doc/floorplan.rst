@@ -1,30 +1,34 @@
 Loment-CHE floorplan
 ====================
 
-``che_top`` is a rectangle of about 3.5:1 that holds sixteen copies of the hardened tile in two rows of eight, four SRAMs and about 17,000 cells of its own logic. The tiles fill the middle of the die. The top's logic stands in a south strip under the tiles, a north strip above them, an east column and the horizontal channel between the two tile rows. The data flows from the south edge to the north edge, one lane through one tile column, and the AHB-Lite port and the clocks enter on the east edge.
+``che_top`` is a rectangle of about 3.5:1 that holds sixteen copies of the hardened tile in two rows of eight, four SRAMs and about 18,000 cells of its own logic. The tiles fill the die from the west gutter to an end column at the east edge, which holds the SRAMs upright in two sub-columns. The top's logic stands in a south strip under the tiles, a north strip above them, the channel between the two tile rows and the logic channel of the end column. The data flows from the south edge to the north edge, one lane through one tile column. The AHB-Lite port, the stream header and the clocks enter at the east end, next to the SRAMs.
 
 .. code-block:: text
 
-   +--------------------------------------------------------+--------+
-   | north strip: output feed and output port registers      |        |
-   +---+------+---+------+--- ... ---+---+------+---+------+        |
-   | g | t8   | c | t9   |           | c | t14  | c | t15  |  east  |
-   +---+------+---+------+--- ... ---+---+------+---+------+ column |
-   | channel between the tile rows                          |        |
-   +---+------+---+------+--- ... ---+---+------+---+------+        |
-   | g | t0   | c | t1   |           | c | t6   | c | t7   |        |
-   +---+------+---+------+--- ... ---+---+------+---+------+        |
-   | south strip: port and lane feed registers, SRAMs       |        |
-   +--------------------------------------------------------+--------+
+   +-----------------------------------------------------------------------+
+   | north strip: output feed and output port registers                    |
+   +---+-----+---+-----+-- ... --+---+-----+---+-----+---+----+-------+----+
+   | g | t8  | c | t9  |         | c | t14 | c | t15 |   | c2 |       | c1 |
+   |   |     |   |     |         |   |     |   |     |   +----+       +----+
+   |   |     |   |     |         |   |     |   |     |   |    |       | c0 |
+   +---+-----+---+-----+-- ... --+---+-----+---+-----+   |    | logic |    |
+   | channel between the tile rows                   |   | st |channel+----+
+   +---+-----+---+-----+-- ... --+---+-----+---+-----+   |    |       |    |
+   | g | t0  | c | t1  |         | c | t6  | c | t7  |   |    |       |    |
+   |   |     |   |     |         |   |     |   |     |   |    |       |    |
+   +---+-----+---+-----+-- ... --+---+-----+---+-----+---+----+-------+----+
+   | south strip: port, lane feed and header registers, regional copies    |
+   +-----------------------------------------------------------------------+
 
-   g: west gutter, c: channel between tiles, t: tile
+   g: west gutter, c: channel between tiles, t: tile,
+   st: statistics store, c0 to c2: coefficient stores
 
-Every size below is computed by the floorplan script from the tile's abstract and the SRAM views, so the die follows the tile when the tile is resized. The figures are those of the placed tile of run r04, 61.83 um square.
+Every size below is computed by the floorplan script from the tile's abstract and the SRAM views, so the die follows the tile when the tile is resized. The figures are those of the routed tile at 62.37 um square.
 
 Sizes
 -----
 
-Sizes are rounded up to whole placement sites (0.054 um) across and whole rows (0.27 um) up.
+Sizes across are whole placement sites (0.054 um) and sizes up are whole rows (0.27 um). The channels are rounded down, so that they stay within 10 um, the south strip is rounded to the nearest row, and every other size is rounded up.
 
 .. list-table::
    :header-rows: 1
@@ -34,44 +38,116 @@ Sizes are rounded up to whole placement sites (0.054 um) across and whole rows (
      - Size
    * - tile
      - square at 60% utilization, from its abstract
-     - 61.83 x 61.83 um
+     - 62.37 x 62.37 um
    * - channel between tiles and west gutter
      - one M7 clock wire and the top's feed-through routing, at most 10 um
-     - 8.046 um (149 sites)
+     - 9.99 um (185 sites)
    * - channel between the tile rows
-     - clock trunk and leaf buffers, with room for two rows of cells after the halos
-     - 8.10 um (30 rows)
+     - clock trunk, leaf buffers and the upper row's coefficient copies, at most 10 um
+     - 9.99 um (37 rows)
    * - tile array
-     - 8 x 61.83 + 7 x 8.046 by 2 x 61.83 + 8.10
-     - 550.96 x 131.76 um
-   * - south strip
-     - turned SRAM (16.72 um), 1.08 um of clearance to the tiles and a feed band of at least 19 rows
-     - 24.03 um (89 rows)
+     - 8 x 62.37 + 7 x 9.99 by 2 x 62.37 + 9.99
+     - 568.89 x 134.73 um
+   * - end column
+     - 4.05 + 16.74 + 20.034 + 16.74 + 2.052, as given under SRAMs
+     - 59.616 um
    * - north strip
-     - two register stages of 16 lanes of 32 bits, with their routing to 522 pins
+     - two register stages of 16 lanes of 32 bits, with their routing to 532 pins
      - 12.15 um (45 rows)
-   * - east column
-     - AHB-Lite port, crossing, configuration, clock and reset entry
-     - 20.034 um (371 sites)
+   * - south strip
+     - what the 3.5:1 ratio leaves of the die height
+     - 35.64 um (132 rows)
    * - die
-     - 8.046 + 550.96 + 20.034 by 24.03 + 131.76 + 12.15
-     - 579.04 x 167.94 um, ratio 3.45
+     - 9.99 + 568.89 + 59.616 by 35.64 + 134.73 + 12.15
+     - 638.496 x 182.52 um, ratio 3.498
+
+The width is set by the tiles, their channels and the end column. The height is then the width divided by 3.5, and the south strip takes what the tile array and the north strip leave of it (638.496 / 3.5 - 134.73 - 12.15 = 35.55 um, 132 rows). The input port registers are set down in its lowest 18 rows, and the lane feeds stand above them. The rest of the strip holds the header sequencer, part of the statistics reduction, the lower row's coefficient copies and the buffers of the broadcast, and stays sparsely filled.
 
 The core is the die. The ports sit on its edges, and the rows reach the edges, so that port registers can stand next to their pins.
 
 Tiles
 -----
 
-Tile ``i`` stands in row ``i/8`` and column ``i%8``, counted from the south-west corner, in orientation R0. The lane number is taken from the tile's instance name, and the tiles themselves are found by their master ``che_tile``. Column ``c`` begins at ``8.046 + c x 69.876`` um, and the rows begin at 24.03 um and 93.96 um.
+Tile ``i`` stands in row ``i/8`` and column ``i%8``, counted from the south-west corner, in orientation R0. The lane number is taken from the tile's instance name, and the tiles themselves are found by their master ``che_tile``. Column ``c`` begins at ``9.99 + c x 72.36`` um, and the rows begin at 35.64 um and 108.00 um.
 
 A tile's inputs and its statistics outputs are on its south edge, its estimates leave on its north edge, and its clock pin is at the middle of its west edge. The lane feed of a lower tile is in the south strip right below it. The lane feed of an upper tile is also in the south strip, and its wires cross the lower tile on M6 and M7 to reach the channel between the rows.
 
 SRAMs
 -----
 
-The three ``fakeram_256x64`` coefficient stores and the ``fakeram_256x128`` statistics store stand in one row at the top of the south strip, centred on the tile array, the coefficient stores to the west. Each is turned to R90, which puts its pins, all on one edge of its view, on its south side. The row runs from x = 172.48 um to 394.63 um with gaps of 4.05 um, and from y = 6.21 um to 22.93 um.
+The four SRAMs stand upright in the end column, because fins and gates keep one direction in a FinFET process and a turned SRAM could not be built once real SRAMs replace the ``fakeram`` views. Only R0, R180, MX and MY are used. Each view has all its pins on its west edge in R0, so the sub-column west of the logic channel stands in R180 or MY to face it, and the sub-column east of it in R0 or MX. The SRAMs are found by master and sorted by instance name.
 
-The pins face the feed band below the SRAMs rather than the tiles, because the input port registers of lanes 2 to 5 and 10 to 13 must stand within a few microns of their pins on the south edge. The band holds those registers, the SRAM address, data and output registers and the four regional copies of the coefficient word. Its top 1.08 um is a halo, which leaves 19 rows.
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Orientation
+     - x (um)
+     - y (um)
+     - Pins face
+   * - statistics store ``u_stat_store.u_sram.u_ram`` (256x128)
+     - R180
+     - 582.93 to 599.65
+     - 35.64 to 119.64
+     - east
+   * - coefficient store ``u_coef_store.g_bank[2]`` (256x64)
+     - MY
+     - 582.93 to 599.65
+     - 122.04 to 164.04
+     - east
+   * - coefficient store ``u_coef_store.g_bank[1]`` (256x64)
+     - R0
+     - 619.704 to 636.424
+     - 122.04 to 164.04
+     - west
+   * - coefficient store ``u_coef_store.g_bank[0]`` (256x64)
+     - MX
+     - 619.704 to 636.424
+     - 77.76 to 119.76
+     - west
+
+The end column is sized from the upright views, 16.72 um wide, rounded up to 16.74 um. It begins 4.05 um east of the tile array, which is the two macro halos and leaves no rows. The logic channel between the sub-columns is 20.034 um wide, so that 16 um of rows remain inside the halos, above the 14 um that a row needs to keep its taps. The east sub-column stops one halo (2.052 um) short of the die edge. Both sub-columns lie within the height of the tile array. Stacked SRAMs are 2.4 um apart in the west sub-column and 2.28 um in the east one, which is two row halos with the SRAMs' own heights rounded up to whole rows.
+
+The statistics store stands at the south end of the west sub-column, in R180, which brings its address pins down to y = 39.2 to 41.3 um. The header pins and their input port registers are right below it on the south edge, so the port address at edge 1 travels about 40 um. The coefficient store above it is in MY, and the two in the east sub-column are in R0 and MX, so that all three read ports face the channel between y = 101.6 um and 140.2 um. The channel and the east end of the south strip below it hold the logic of the SRAM ports (address and write data selection, the set index register and the port history flops). The free rows under the east sub-column take the AHB-Lite port, the configuration and staging registers and the statistics update.
+
+Coefficient broadcast
+---------------------
+
+The coefficient word is read at edge 3, registered in the SRAM output register at edge 4, copied to four regional registers at edge 5 and taken by the tiles at edge 6. Region ``r`` serves tiles ``4r`` to ``4r+3``, so regions 0 and 1 feed the west and east halves of the lower row and regions 2 and 3 those of the upper row.
+
+Each bit of a regional copy is set down before global placement at the mean position of its four tile pins, in the nearest free row below the tiles' south edge, and held there while the rest is placed. The copies of regions 0 and 1 therefore stand at the top of the south strip, under tiles 1 and 2 and under tiles 5 and 6, and those of regions 2 and 3 at the top of the channel between the rows. From there each copy reaches its farthest tile pin within about 110 um.
+
+The copies of region 0 lie about 450 um west of the read ports. The SRAM output register is left to timing-driven placement, which sets it in the channel between the rows at about x = 440 to 500 um, so that 100 to 180 um of wire lies before it and about 380 um after it, including the 70 um from the row channel down to the south strip. The broadcast runs west along that channel, and the wires to the lower row's copies cross the lower tiles above their own routing. The design repair after placement buffers these wires, with a buffer every 30 to 60 um. The farthest path has ten buffers and arrives at the region 0 copy after about 700 ps. The placed slacks at the slow corner are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Path
+     - Slack (ps)
+   * - 0 to 1
+     - header port registers to the statistics store address
+     - 446
+   * - 1 to 2
+     - statistics store to the set index register
+     - 499
+   * - 2 to 3
+     - set index to the coefficient store address
+     - 329
+   * - 3 to 4
+     - coefficient stores to the SRAM output register
+     - 329
+   * - 4 to 5
+     - SRAM output register to region 0, the farthest
+     - 228
+   * - 4 to 5
+     - SRAM output register to regions 1 to 3
+     - 280 or more
+   * - 5 to 6
+     - regional copies to the tiles
+     - 482 or more
+
+These slacks rest on placement parasitics and ideal clocks, and the SRAM paths on the typical-only SRAM view, so they are estimates. ``make timing-top`` writes them for every edge of the coefficient path.
 
 Keep-outs
 ---------
@@ -84,15 +160,12 @@ Keep-outs
      - Reason
    * - channels between tiles and the west gutter, over each tile row
      - hard placement blockage
-     - their rows are about 4 um long after the halos and get no taps
-   * - gaps between SRAMs
-     - hard placement blockage
-     - no rows fit between the halos
+     - their rows are about 6 um long after the halos and get no taps
    * - 2.0 um beside and 1.08 um above and below every macro
      - no rows
      - pin access of the tiles and SRAMs
 
-Rows shorter than 14 um are removed. Tap cells are placed at a spacing of 25 um, and every row ends in one. The channel between the tile rows keeps its rows and takes the clock trunk.
+The gap between the tile array and the end column, the margin east of it and the gaps between stacked SRAMs fall inside these halos and have no rows. Rows shorter than 14 um are removed. Tap cells are placed at a spacing of 25 um, and every row ends in one. The channel between the tile rows keeps its rows and takes the clock trunk.
 
 Pins
 ----
@@ -111,13 +184,13 @@ Pins
    * - south
      - ``ls_valid``, ``ls_sop``, ``ls_port``, ``ls_nsc``, ``ls_init``, ``ls_ready``, ``ls_credit_valid``, ``ls_credit_port``
      - M7
-     - in the channel between columns 3 and 4
+     - below the logic channel of the end column, x = 600.6 to 618.7 um
    * - north
      - ``est_data`` of lanes ``c`` and ``c+8``
      - M7
      - above tile column ``c``, as on the south edge
    * - north
-     - ``est_valid``, ``est_sop``, ``est_port``
+     - ``est_valid``, ``est_sop``, ``est_port``, ``est_nsc``
      - M7
      - in the channel between columns 3 and 4
    * - east
@@ -137,7 +210,7 @@ Pins
      - M6
      - in chain order from the south, ``scan_en`` at the middle
 
-The port registers of the ``ls_`` and ``est_`` ports are set down in the rows nearest their pins before global placement and held there while the rest of the logic is placed. They must lie within 10 um of their pins, which the port register check enforces. The top's signals route on M2 to M7. M8 and M9 carry only the supply.
+Buses are found by name, so a bus that a netlist lacks is left out and a new bit is placed with its bus. The port registers of the ``ls_`` and ``est_`` ports are set down in the rows nearest their pins before global placement and held there while the rest of the logic is placed. They must lie within 10 um of their pins, which the port register check enforces. The top's signals route on M2 to M7. M8 and M9 carry only the supply.
 
 Power grid
 ----------
@@ -159,17 +232,12 @@ Power grid
      - vertical straps
      - 0.12 um
      - 5.4 um
-     - strips, east column and row channel, as in the tiles
-   * - M6
-     - horizontal straps
-     - 0.544 um
-     - 4.32 um
-     - over each SRAM
-   * - M7
+     - strips, row channel and logic channel, as in the tiles
+   * - M5
      - vertical straps
-     - 0.544 um
-     - 10.8 um
-     - over each SRAM
+     - 0.12 um
+     - 2.7 um
+     - over each SRAM, the first 1.35 um from its west edge
    * - M8
      - horizontal straps
      - 0.8 um
@@ -181,7 +249,7 @@ Power grid
      - 50 um
      - whole die, VDD at x = 12.5 + 50k um, VSS 25 um east of it
 
-The rails reach M5 by via stacks at every strap, and the M5 straps of the strips and of the tiles (the tiles' supply pins) reach M8 by stacks through M6 and M7. The M8 pitch puts a VDD and a VSS strap over every 5.4 um of height, so the 8.1 um channel between the rows and the north strip are fed as well as the tiles. The turned SRAMs' M4 stripes run north to south, parallel to M5, so they are joined by the M6 straps crossing them, and M7 straps lift those to M8. Cut arrays from V5 to V7 are drawn at a pitch of 0.078 um and V8 at 0.114 um to keep the kit's cut spacing.
+The rails reach M5 by via stacks at every strap, and the M5 straps of the strips and of the tiles (the tiles' supply pins) reach M8 by stacks through M6 and M7. The M8 pitch puts a VDD and a VSS strap over every 5.4 um of height, so the 9.99 um channel between the rows and the north strip are fed as well as the tiles. The upright SRAMs' supply stripes run east to west on M4, so the M5 straps of each SRAM's own grid cross every stripe and are joined to it by a via at each crossing. Six pairs of these straps lie over each SRAM, at least 1.29 um inside its vertical edges, and each is lifted to every M8 strap that passes over it by the same stacks as the tiles' straps. The SRAM grid has a halo of 2.0 um at its sides, so no strap of the strips runs along a pin edge. Cut arrays from V5 to V7 are drawn at a pitch of 0.078 um and V8 at 0.114 um to keep the kit's cut spacing.
 
 The SoC feeds the M9 straps from bumps on a 50 um pitch for each rail, with the two rails offset by 25 um in both directions:
 
@@ -200,4 +268,4 @@ For static IR analysis each bump is taken as three points 8 um apart along its s
 Clock
 -----
 
-``clk`` enters at the middle of the east edge, in line with the channel between the tile rows. The trunk runs west along that channel, and each tile's clock pin is reached through the vertical channel beside it. ``hclk`` has a local tree in the east column.
+``clk`` enters at the middle of the east edge, in line with the channel between the tile rows. It crosses the end column over the SRAMs, whose obstructions end at M4, and the trunk runs west along that channel. Each tile's clock pin is reached through the vertical channel beside it. ``hclk`` has a local tree at the east end.

@@ -238,6 +238,6 @@ The port registers stand within a few microns of their pins and are not gated, a
 Floorplan and power
 -------------------
 
-The tiles stand in two rows of eight, all in R0, with 8 um channels, under a die of about 3.5:1. The south strip holds the input port and lane feed registers under their tiles' columns, the four SRAMs turned 90 degrees at the centre, and the sequencer and statistics path. The north strip holds the output feed and output port registers. The east column holds the AHB port, the crossing, the registers and the clock and reset entry. The sizes, the pin plan and the power grid are derived in the floorplan document.
+The tiles stand in two rows of eight, all in R0, with channels just under 10 um, under a die of about 3.5:1. The four SRAMs stand upright (R0, R180, MX or MY only, since fins and gates keep one direction on the die) in a column at the east end, in two sub-columns whose pins face a logic channel between them. The south strip holds the input port and lane feed registers under their tiles' columns, and the header, credit and ready pins and registers at its east end under the SRAM column. The north strip holds the output feed and output port registers. The end column also holds the AHB port, the crossing, the registers and the clock and reset entry. The sizes, the pin plan and the power grid are derived in the floorplan document.
 
 The tiles route on M1 to M5 and the top on M6 and M7 over them. M8 and M9 carry the power mesh. The 2% static drop is shared as 0.5% inside a tile and 1.5% in the top, because the two drops add. For IR each 256x64 SRAM draws 4 mW and the 256x128 SRAM 7 mW.

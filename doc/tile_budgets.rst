@@ -31,7 +31,7 @@ Budgets
      - in
      - 500 ps, 0 ps
      - 5000 ps, 0 ps
-     - regional coefficient copy, south strip
+     - regional coefficient copy, south strip (lower row) or row channel (upper row)
    * - ``rst_n``
      - in
      - 500 ps, 0 ps

@@ -7,7 +7,8 @@ USAGE = "usage: check_top_floorplan.py PLACED.def TILE.lef"
 RATIO = (3.25, 3.75)
 COLUMNS, ROWS = 8, 2
 CHANNEL_MAX = 10.0
-SRAM_ORIENT = "W"
+SRAM_ORIENTS = {"N": "R0", "S": "R180", "FS": "MX", "FN": "MY"}
+PIN_SIDE_MIN = 10.0
 SIGNAL_LAYERS = {"M2", "M3", "M4", "M5", "M6", "M7"}
 TOP_LAYER = "M7"
 EDGE_TOLERANCE = 1.0
@@ -124,20 +125,31 @@ def main():
         check(0 <= gap <= CHANNEL_MAX, f"channel of {gap:.2f} um between the tile rows")
     array_bottom = row_ys[0] if row_ys else die[1]
 
-    # srams turned 90 degrees in one row of the south strip, pins facing the feed band below
-    srams = sorted((c for c in components if c[1].startswith("fakeram")), key=lambda c: c[2])
+    # srams upright in the end column east of the tile array, within the height of the array,
+    # each with open rows on its pin side
+    array_top = row_ys[-1] + tile_h if row_ys else die[3]
+    array_right = max(t[2] for t in tiles) + tile_w if tiles else die[0]
+    srams = [c for c in components if c[1].startswith("fakeram")]
     check(len(srams) == 4, f"{len(srams)} srams placed, expected 4")
+    macro_boxes = [(c[0],) + footprint(c, sizes) for c in components if c[1] == "che_tile" or c[1].startswith("fakeram")]
     for name, master, x, y, orient in srams:
-        check(orient == SRAM_ORIENT, f"sram {name} stands in {orient}, not {SRAM_ORIENT} (R90, pins south)")
-        check(y + sizes[master][0] <= array_bottom + 0.01, f"sram {name} reaches above the south strip")
-    check(len({round(s[3], 3) for s in srams}) <= 1, "srams are not in one row")
-    for left, right in zip(srams, srams[1:]):
-        right_edge = left[2] + sizes[left[1]][1]
-        top = left[3] + sizes[left[1]][0]
-        check(right[2] >= right_edge - 0.01, f"srams {left[0]} and {right[0]} overlap")
-        if right[2] > right_edge + 0.01:
-            check(covered((right_edge, left[3], right[2], top), blockages),
-                  f"no hard placement blockage between {left[0]} and {right[0]}")
+        if not check(orient in SRAM_ORIENTS, f"sram {name} stands in {orient}, turned, not one of {', '.join(SRAM_ORIENTS.values())}"):
+            continue
+        sram_w, sram_h = sizes[master]
+        check(x >= array_right - 0.01 and x + sram_w <= die[2] + 0.01 and y >= array_bottom - 0.01
+              and y + sram_h <= array_top + 0.01, f"sram {name} is not within the end column")
+        if orient in ("N", "FS"):
+            band = (x - PIN_SIDE_MIN, y, x, y + sram_h)
+        else:
+            band = (x + sram_w, y, x + sram_w + PIN_SIDE_MIN, y + sram_h)
+        blocked = [other for other, left, bottom, right, top in macro_boxes if other != name
+                   and left < band[2] - 0.01 and right > band[0] + 0.01 and bottom < band[3] - 0.01 and top > band[1] + 0.01]
+        check(not blocked and die[0] <= band[0] and band[2] <= die[2],
+              f"pins of sram {name} face {blocked[0] if blocked else 'the die edge'} within {PIN_SIDE_MIN:.0f} um")
+    for index, first in enumerate(macro_boxes):
+        for second in macro_boxes[index + 1:]:
+            if first[1] < second[3] - 0.01 and second[1] < first[3] - 0.01 and first[2] < second[4] - 0.01 and second[2] < first[4] - 0.01:
+                failures.append(f"{first[0]} and {second[0]} overlap")
 
     # no cell stands in a keep-out
     for name, master, x, y, _ in components:
@@ -158,6 +170,8 @@ def main():
         expected = ("south" if base.startswith("ls_") else "north" if base.startswith("est_")
                     else "west" if base.startswith("scan_") else "east" if base in AHB else None)
         check(expected is None or side == expected, f"pin {name} is on the {side} edge, not {expected}")
+        if base.startswith("ls_") and base != "ls_data":
+            check(x >= array_right - 0.01, f"pin {name} is not at the east end, next to the statistics store")
         bit = re.match(r"(ls_data|est_data)\[(\d+)\]$", name)
         if bit and int(bit.group(2)) // 32 in tile_box:
             box = tile_box[int(bit.group(2)) // 32]
@@ -172,8 +186,6 @@ def main():
 
     # strip utilization, for the record
     if tiles:
-        array_top = row_ys[-1] + tile_h
-        array_right = max(t[2] for t in tiles) + tile_w
         regions = {"south strip": (die[0], die[1], die[2], array_bottom),
                    "north strip": (die[0], array_top, die[2], die[3]),
                    "east column": (array_right, array_bottom, die[2], array_top),
@@ -181,12 +193,10 @@ def main():
         for label, (left, bottom, right, top) in regions.items():
             free = (right - left) * (top - bottom)
             used = 0.0
-            for name, master, x, y, _ in components:
-                w, h = sizes.get(master, (0, 0))
-                if master.startswith("fakeram") and orient_turned(components, name):
-                    w, h = h, w
-                overlap = max(0, min(x + w, right) - max(x, left)) * max(0, min(y + h, top) - max(y, bottom))
-                if master.startswith("fakeram") or master == "che_tile":
+            for component in components:
+                x, y, right_edge, top_edge = footprint(component, sizes)
+                overlap = max(0, min(right_edge, right) - max(x, left)) * max(0, min(top_edge, top) - max(y, bottom))
+                if component[1].startswith("fakeram") or component[1] == "che_tile":
                     free -= overlap
                 else:
                     used += overlap
@@ -202,8 +212,12 @@ def main():
     print("PASS")
 
 
-def orient_turned(components, name):
-    return any(c[0] == name and c[4] in ("W", "E", "FW", "FE") for c in components)
+def footprint(component, sizes):
+    name, master, x, y, orient = component
+    width, height = sizes.get(master, (0, 0))
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return x, y, x + width, y + height
 
 
 if __name__ == "__main__":

@@ -9,7 +9,3 @@ for {set row 0} {$row < $tile_rows} {incr row} {
   }
 }
 
-# so do the gaps between srams
-foreach left_box [lrange $sram_boxes 0 end-1] right_box [lrange $sram_boxes 1 end] {
-  create_blockage -region [list [lindex $left_box 2] [lindex $left_box 1] [lindex $right_box 0] [lindex $left_box 3]]
-}

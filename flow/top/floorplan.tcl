@@ -27,6 +27,9 @@ set row_height [expr {double([$site_master getHeight]) / $dbu}]
 proc snap {value step} {
   expr {ceil($value / $step - 1e-6) * $step}
 }
+proc snap_down {value step} {
+  expr {floor($value / $step + 1e-6) * $step}
+}
 
 # tile size from its abstract
 set tiles {}
@@ -42,19 +45,40 @@ set tile_master [[lindex $tiles 0] getMaster]
 set tile_width [snap [expr {double([$tile_master getWidth]) / $dbu}] $site_width]
 set tile_height [snap [expr {double([$tile_master getHeight]) / $dbu}] $row_height]
 
-# die from the array, strips and columns, on whole sites and rows
-set channel_x [snap $channel $site_width]
-set channel_y [snap $channel $row_height]
-set gutter [snap $west_gutter $site_width]
-set south [snap $south_strip $row_height]
-set north [snap $north_strip $row_height]
-set east [snap $east_column $site_width]
+# srams, upright, so a sub-column is as wide as the widest view
+set srams {}
+set sram_width 0.0
+foreach inst [$block getInsts] {
+  if {[regexp {^fakeram} [[$inst getMaster] getName]]} {
+    lappend srams $inst
+    set sram_width [expr {max($sram_width, double([[$inst getMaster] getWidth]) / $dbu)}]
+  }
+}
+if {[llength $srams] != 4} {
+  error "found [llength $srams] srams, expected 4"
+}
+set sram_width [snap $sram_width $site_width]
+
+# tile array and end column on whole sites and rows
+set channel_x [snap_down $channel $site_width]
+set channel_y [snap_down $channel $row_height]
+set gutter [snap_down $west_gutter $site_width]
 set array_width [expr {$tile_columns * $tile_width + ($tile_columns - 1) * $channel_x}]
 set array_height [expr {$tile_rows * $tile_height + ($tile_rows - 1) * $channel_y}]
+set sram_spacing [snap [expr {2 * $macro_halo_x}] $site_width]
+set logic_channel [snap $sram_channel $site_width]
+set east_margin [snap $macro_halo_x $site_width]
+set east [expr {$sram_spacing + 2 * $sram_width + $logic_channel + $east_margin}]
 set die_width [expr {$gutter + $array_width + $east}]
+
+# strips from the die ratio
+set north [snap $strip_min $row_height]
+set south [expr {round(($die_width / $die_ratio - $array_height - $north) / $row_height) * $row_height}]
+set south [expr {max($south, $north)}]
 set die_height [expr {$south + $array_height + $north}]
-puts [format "tile %.3f x %.3f um, array %.2f x %.2f um, die %.2f x %.2f um, ratio %.2f" \
-  $tile_width $tile_height $array_width $array_height $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "tile %.3f x %.3f um, array %.2f x %.2f um, end column %.3f um, strips %.2f and %.2f um" \
+  $tile_width $tile_height $array_width $array_height $east $south $north]
+puts [format "die %.3f x %.2f um, ratio %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -13,38 +13,41 @@ foreach inst $tiles {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
 }
 
-# srams in one row centred on the array: coefficient stores first, then the statistics store
-set srams {}
-foreach master {fakeram_256x64 fakeram_256x128} {
-  set group {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master} {
-      lappend group [$inst getName]
-    }
+# end column: the statistics store at the south end of the west sub-column and a coefficient
+# store above it, pins east; the other two coefficient stores in the east sub-column, pins west,
+# the lower one mirrored so that the three read ports meet at the same height of the channel
+set coefficient {}
+set statistics {}
+foreach inst $srams {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend statistics [$inst getName]
+  } else {
+    lappend coefficient [$inst getName]
   }
-  lappend srams {*}[lsort -dictionary $group]
 }
-if {[llength $srams] != 4} {
-  error "found [llength $srams] srams, expected 4"
+if {[llength $statistics] != 1 || [llength $coefficient] != 3} {
+  error "expected one statistics store and three coefficient stores"
 }
+set coefficient [lsort -dictionary $coefficient]
 
-# turned, a sram's width is its master's height
-set gap [snap $sram_gap $site_width]
-set row_width [expr {([llength $srams] - 1) * $gap}]
-set sram_height 0.0
-foreach name $srams {
-  set master [[$block findInst $name] getMaster]
-  set row_width [expr {$row_width + double([$master getHeight]) / $dbu}]
-  set sram_height [expr {max($sram_height, double([$master getWidth]) / $dbu)}]
+proc height_of {name} {
+  upvar #0 block block dbu dbu
+  expr {double([[[$block findInst $name] getMaster] getHeight]) / $dbu}
 }
-set x [snap [expr {$gutter + ($array_width - $row_width) / 2}] $site_width]
-set sram_y [expr {floor(($south - $sram_clearance - $sram_height) / $row_height) * $row_height}]
-set sram_boxes {}
-foreach name $srams {
-  set master [[$block findInst $name] getMaster]
-  place_macro -macro_name $name -location [list $x $sram_y] -orientation $sram_orient -exact
-  set width [expr {double([$master getHeight]) / $dbu}]
-  lappend sram_boxes [list $x $sram_y [expr {$x + $width}] [expr {$sram_y + double([$master getWidth]) / $dbu}]]
-  set x [expr {$x + $width + $gap}]
+set west_x [expr {$gutter + $array_width + $sram_spacing}]
+set east_x [expr {$west_x + $sram_width + $logic_channel}]
+set sram_gap [expr {2 * $macro_halo_y}]
+set upper_y [expr {$south + [snap [expr {[height_of $statistics] + $sram_gap}] $row_height]}]
+set lower_y [expr {$upper_y - [snap [expr {[height_of [lindex $coefficient 0]] + $sram_gap}] $row_height]}]
+set sram_places [list \
+  $statistics $west_x $south R180 \
+  [lindex $coefficient 2] $west_x $upper_y MY \
+  [lindex $coefficient 1] $east_x $upper_y R0 \
+  [lindex $coefficient 0] $east_x $lower_y MX]
+set array_top [expr {round(($south + $array_height) * $dbu)}]
+foreach {name x y orientation} $sram_places {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  if {[[[$block findInst $name] getBBox] yMax] > $array_top} {
+    error "sram $name reaches above the tile array"
+  }
 }
-puts [format "srams from x %.2f to %.2f, y %.2f to %.2f" [lindex $sram_boxes 0 0] [lindex $sram_boxes end 2] $sram_y [expr {$sram_y + $sram_height}]]

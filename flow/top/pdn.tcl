@@ -28,15 +28,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -macro -cells che_tile -name tile -voltage_domains CORE
 add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078
 
-# srams: turned, their M4 stripes run north-south, parallel to M5, so M6 straps cross them
-# and M7 straps lift the M6 straps to the mesh
-define_pdn_grid -macro -cells {fakeram_256x64 fakeram_256x128} -orient $sram_orient -name sram \
-  -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M6 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 1.0
-add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_connect -grid sram -layers {M4 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch 0.078
+# srams: upright, their M4 stripes run east-west, so M5 straps cross them, clear of both
+# vertical edges, and via stacks lift the M5 straps to the M8 mesh. The halo keeps the
+# straps of the strips off the pin edges, and has no height so that they still reach
+# the rails of the rows above and below.
+define_pdn_grid -macro -cells {fakeram_256x64 fakeram_256x128} -name sram -voltage_domains CORE \
+  -halo [list $macro_halo_x 0 $macro_halo_x 0]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
 

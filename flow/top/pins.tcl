@@ -36,12 +36,16 @@ proc place_edge_pins {names edge from to} {
   }
 }
 
-proc bits {name width} {
-  set names {}
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend names "$name\[$bit\]"
+# buses by name, in bit order
+proc bus {name} {
+  set bits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set port [$bterm getName]
+    if {[string first "$name\[" $port] == 0 && [regexp {\[(\d+)\]$} $port -> bit]} {
+      lappend bits [list $bit $port]
+    }
   }
-  return $names
+  lmap entry [lsort -integer -index 0 $bits] { lindex $entry 1 }
 }
 
 # tile columns and rows from the placed tiles
@@ -87,21 +91,38 @@ foreach {left right} $column_edges {
   incr column
 }
 
-# stream control, credit and estimate control in the channel between the middle columns
+# srams: the logic channel between the two sub-columns of the end column
+set sram_edges {}
+foreach inst [$block getInsts] {
+  if {[regexp {^fakeram} [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend sram_edges [list [$box xMin] [$box xMax]]
+  }
+}
+set sram_edges [lsort -integer -index 0 $sram_edges]
+set logic_left [expr {double([lindex $sram_edges 0 1]) / $dbu}]
+set logic_right [expr {double([lindex $sram_edges end 0]) / $dbu}]
+if {$logic_right - $logic_left < 4.0} {
+  error "no logic channel between the sram sub-columns"
+}
+
+# stream header and credit under the logic channel, next to the statistics store's address pins
+set control_in [concat ls_valid ls_sop [bus ls_port] [bus ls_nsc] ls_init]
+set control_out [concat ls_ready ls_credit_valid [bus ls_credit_port]]
+place_edge_pins [concat $control_in $control_out] south [expr {$logic_left + 1.0}] [expr {$logic_right - 1.0}]
+
+# estimate control in the channel between the middle columns
 set middle [expr {$tile_columns / 2}]
 set channel_left [expr {double([lindex $column_edges [expr {2 * $middle - 1}]]) / $dbu}]
 set channel_right [expr {double([lindex $column_edges [expr {2 * $middle}]]) / $dbu}]
-set control_in [concat ls_valid ls_sop [bits ls_port 8] [bits ls_nsc 10] ls_init]
-set control_out [concat ls_ready ls_credit_valid [bits ls_credit_port 8]]
-place_edge_pins [concat $control_in $control_out] south [expr {$channel_left + 0.2}] [expr {$channel_right - 0.2}]
-place_edge_pins [concat est_valid est_sop [bits est_port 8]] north [expr {$channel_left + 1.0}] [expr {$channel_right - 1.0}]
+place_edge_pins [concat est_valid est_sop [bus est_port] [bus est_nsc]] north [expr {$channel_left + 1.0}] [expr {$channel_right - 1.0}]
 
 # east edge: clk at the channel between the tile rows, the fabric port below, its answers above
 set channel_middle [expr {($lower_row_top + $upper_row_bottom) / 2.0 / $dbu}]
 place_edge_pins clk east $channel_middle $channel_middle
-set ahb_in [concat hsel [bits haddr 16] [bits htrans 2] hwrite [bits hsize 3] [bits hburst 3] [bits hprot 4] [bits hwdata 32] hready]
+set ahb_in [concat hsel [bus haddr] [bus htrans] hwrite [bus hsize] [bus hburst] [bus hprot] [bus hwdata] hready]
 place_edge_pins [concat $ahb_in hclk hresetn] east 2.0 [expr {$channel_middle - 2.0}]
-place_edge_pins [concat rst_n [bits hrdata 32] hreadyout hresp] east [expr {$channel_middle + 2.0}] [expr {$die_height - 2.0}]
+place_edge_pins [concat rst_n [bus hrdata] hreadyout hresp] east [expr {$channel_middle + 2.0}] [expr {$die_height - 2.0}]
 
 # west edge: chains in order from the south, shift enable in the middle
 set chains {}

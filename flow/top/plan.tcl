@@ -10,20 +10,19 @@ set tile_lef $tile_views/che_tile.lef
 set tile_lib(ss) $tile_views/che_tile_ss.lib
 
 # tile array: two rows of eight, all R0, tile i in row i/8 and column i%8
+# channels are rounded down to whole sites and rows, so 10 um is their upper bound
 set tile_columns 8
 set tile_rows 2
-set channel 8.0
-
-# strips and columns around the array
-set south_strip 24.0
-set north_strip 12.0
-set east_column 20.0
+set channel 10.0
 set west_gutter $channel
 
-# srams along the top of the south strip, pins facing south to the feed band
-set sram_orient R90
-set sram_gap 4.0
-set sram_clearance 1.08
+# end column: two upright sram sub-columns with their pins facing a logic channel between them
+set sram_channel 20.0
+set die_ratio 3.5
+
+# strips: the north strip holds two register stages of the lanes, the south strip takes
+# the height that the die ratio leaves, and neither is made smaller than this
+set strip_min 12.0
 
 # rows stop this far from every macro
 set macro_halo_x 2.0

@@ -58,6 +58,7 @@ test-top-checks:
 	mkdir -p $(TOP)/tests
 	python3 scripts/check_top_floorplan.py tests/cases/che_top_bad_floorplan.def tests/cases/che_top_tile.lef > $(TOP)/tests/floorplan.log; test $$? -eq 1
 	grep -q '^FAIL: [0-9]* departures from the floorplan' $(TOP)/tests/floorplan.log
+	grep -q 'stands in W, turned' $(TOP)/tests/floorplan.log
 	python3 scripts/check_port_registers.py tests/cases/che_top_far_registers.def tests/cases/che_top_tile.lef > $(TOP)/tests/port_registers.log; test $$? -eq 1
 	grep -q '^FAIL: [0-9]* port registers are out of place' $(TOP)/tests/port_registers.log
 	python3 scripts/check_top_floorplan.py tests/cases/missing.def tests/cases/che_top_tile.lef > $(TOP)/tests/unreadable.log; test $$? -eq 1

@@ -21,13 +21,13 @@ COMPONENTS 21 ;
     - g_tile\[13\].u_tile che_tile + FIXED ( 427306 107190 ) N ;
     - g_tile\[14\].u_tile che_tile + FIXED ( 510358 107190 ) N ;
     - g_tile\[15\].u_tile che_tile + FIXED ( 593410 107190 ) N ;
-    - g_coef\[0\].u_coef.u_ram fakeram_256x64 + FIXED ( 225180 6210 ) W ;
-    - g_coef\[1\].u_coef.u_ram fakeram_256x64 + FIXED ( 271230 6210 ) W ;
-    - g_coef\[2\].u_coef.u_ram fakeram_256x64 + FIXED ( 317280 6210 ) N ;
-    - u_stat.u_ram fakeram_256x128 + FIXED ( 363330 6210 ) W ;
+    - u_coef_store.g_bank\[0\].u_sram.u_ram fakeram_256x64 + FIXED ( 670000 30000 ) N ;
+    - u_coef_store.g_bank\[1\].u_sram.u_ram fakeram_256x64 + FIXED ( 670000 80000 ) W ;
+    - u_coef_store.g_bank\[2\].u_sram.u_ram fakeram_256x64 + FIXED ( 317280 6210 ) FS ;
+    - u_stat_store.u_sram.u_ram fakeram_256x128 + FIXED ( 670000 98000 ) S ;
     - in_data\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 90000 110000 ) N ;
 END COMPONENTS
-PINS 4 ;
+PINS 5 ;
     - ls_data[0] + NET ls_data[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -250 ) ( 16 250 )
@@ -40,6 +40,10 @@ PINS 4 ;
       + PORT
         + LAYER M8 ( -16 -250 ) ( 16 250 )
         + PLACED ( 688200 103120 ) N ;
+    - ls_valid + NET ls_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M7 ( -16 -250 ) ( 16 250 )
+        + PLACED ( 300000 250 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( -16 -250 ) ( 16 250 )
