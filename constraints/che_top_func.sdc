@@ -27,7 +27,7 @@ set_output_delay {*}$compute -max 650 $stream_out
 set_output_delay {*}$compute -min 0 $stream_out
 
 # smoothed estimates
-set estimates [get_ports {est_valid est_sop est_port[*] est_data[*]}]
+set estimates [get_ports {est_valid est_sop est_port[*] est_nsc[*] est_data[*]}]
 set_output_delay {*}$compute -max 450 $estimates
 set_output_delay {*}$compute -min 0 $estimates
 

@@ -34,7 +34,7 @@ for {set chain 0} {$chain < 71} {incr chain} {
   lappend scan_out_compute "scan_out\[$chain\]"
 }
 set compute_in [get_ports [concat {ls_valid ls_sop ls_port[*] ls_nsc[*] ls_init ls_data[*]} $scan_in_compute]]
-set compute_out [get_ports [concat {ls_ready ls_credit_valid ls_credit_port[*] est_valid est_sop est_port[*] est_data[*]} $scan_out_compute]]
+set compute_out [get_ports [concat {ls_ready ls_credit_valid ls_credit_port[*] est_valid est_sop est_port[*] est_nsc[*] est_data[*]} $scan_out_compute]]
 set_input_delay {*}$compute -max 5000 $compute_in
 set_input_delay {*}$compute -min 0 $compute_in
 set_output_delay {*}$compute -max 5000 $compute_out

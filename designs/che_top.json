@@ -68,9 +68,9 @@
       "+test=min_bursts",
       "+test=full_scale",
       "+test=default_set",
-      "+test=errors",
+      "+test=errors+ready_enable+nsc_cut",
       "+test=ports",
-      "+test=random +seed=1",
+      "+test=random+snr_select+short_average +seed=1",
       "+test=random +seed=2 +hclk_ns=1.7",
       "+test=random +seed=3 +hclk_ns=3.1"
     ],

@@ -65,7 +65,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
    * - R11
      - The turned SRAMs' M4 supply stripes run north to south, parallel to the M5 straps, so an SRAM reaches the grid only where a strap happens to lie on a stripe.
      - serious
-     - A macro grid of horizontal M6 straps over each SRAM, at least one VDD and one VSS strap, joined to the stripes and to M8.
+     - A macro grid of horizontal M6 straps over each SRAM, at least one VDD and one VSS strap, joined to the stripes and to M8. Since R17 the SRAMs stand upright, so their M4 stripes run east to west and the macro grid crosses them with M5 straps instead.
      - sign-off grid and IR checks, with the first routed top
    * - R12
      - Rows in the 8 um vertical channels are about 4 um long and get no tap cells, so a clock leaf buffer placed there fails the tap rule.
@@ -77,3 +77,48 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - minor
      - One coefficient register copy for each multiplier.
      - fanout script on the placed tile (run r04)
+
+Second reading
+--------------
+
+A second reading of the plan against the requirements found the cases below. Each was written as a directed test or a check and run on the design as it then stood, before any fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - At power-up ``ls_ready`` rises as soon as the compute domain leaves reset, before the coefficient rows and thresholds are loaded, so early bursts use undefined coefficients. A compute reset in mid-traffic returns the thresholds, weight and default set to their reset values while the stream resumes at once.
+     - serious
+     - ``CONTROL.enable``, set by software after loading and cleared only by the compute reset. ``ls_ready`` is low while it is 0.
+     - bench run ``test=errors+ready_enable+nsc_cut`` (its ``ready_enable`` part fails on the design before the fix); four-state reset check (``make reset-check``)
+   * - R15
+     - The residual is taken as the estimate minus the input, so it depends on the set in use. A set close to a single centre tap passes noise unchanged, the residual stays near zero, and a port that turns noisy stays in its high-SNR set.
+     - serious
+     - The residual is taken against one fixed smoother of the input samples, ``2*x[k] - x[k-1] - x[k+1]``, with mirrored neighbours at the band edges. The interface document derives the SNR thresholds for it.
+     - bench run ``test=random+snr_select+short_average +seed=1`` (its ``snr_select`` part fails before the fix)
+   * - R16
+     - The estimate port carries no sweep length, so the receiver cannot place an estimate before the burst ends, and a burst cut by a reset looks like a complete shorter one.
+     - serious
+     - Output ``est_nsc``, valid with every estimate beat. A burst with fewer than ``4 * est_nsc`` estimates was cut and is discarded.
+     - ``est_nsc`` and a receiver that flags cut bursts in every bench run; ``nsc_cut`` in ``test=errors+ready_enable+nsc_cut`` (fails before the fix)
+   * - R17
+     - The SRAMs are turned 90 degrees to fit the south strip. In a FinFET process fins and gates have one direction on the die, so real SRAMs could not replace the abstracts in that orientation.
+     - serious
+     - The SRAMs stand upright (R0, R180, MX or MY only) in a column at the east end, and the die keeps its 3.5:1 ratio with the column included.
+     - floorplan check script on the placed top (``make checks-top``), which fails its bad case with a turned SRAM
+   * - R18
+     - The running average of a short burst loses the change: with ``n = 12``, ``w = 7`` and a stored residual of 40, a fourfold noise rise gives ``(160 - 40) >>> 7 = 0``. After a burst of 816 subcarriers the old sums outweigh new short bursts for hundreds of bursts.
+     - serious
+     - Each burst's sums are shifted up by the largest ``g`` with ``n * 2^g <= 816`` before the low bits are dropped, so every burst is at the scale of the longest one.
+     - bench run ``test=random+snr_select+short_average +seed=1`` (its ``short_average`` part fails before the fix)
+   * - R19
+     - With four taps the edge estimate at ``k = 1`` would use the middle coefficients, and the plan's delay line positions for the middle window disagree with its formula.
+     - held
+     - None needed. The variant is ``v = k - s`` for every ``k``, so ``k = 1`` takes variant 1, and the middle window of four taps takes delay line positions 3 to 6.
+     - tile parameter bench at ``TAPS = 4`` with impulse bursts (``make test-taps``), which passes before and after

@@ -38,7 +38,7 @@ Clocks and resets
 
 ``clk`` (1.0 GHz) and ``hclk`` (500 MHz) are asynchronous and both enter on the east edge. The block needs no phase relation between them. ``rst_n`` may be asserted and released asynchronously, but ``clk`` must run while it is low, because it is synchronized on ``clk`` and every flop resets synchronously. Hold it low for at least 4 cycles of ``clk``. ``hresetn`` must be asserted and released synchronously to ``hclk``, as AMBA requires, and ``hclk`` must run while it is low.
 
-After ``rst_n`` rises the upstream block waits for ``ls_ready`` and then holds one credit for each of the 256 ports. After every compute reset software must program ``WEIGHT``, ``DEFAULT_SET`` and the thresholds again. The coefficient sets survive a compute reset, because the SRAMs have no reset.
+After ``rst_n`` rises the upstream block waits for ``ls_ready`` and then holds one credit for each of the 256 ports. ``ls_ready`` stays low until software has loaded the coefficient sets, ``WEIGHT``, ``DEFAULT_SET`` and the thresholds and has written 1 to ``CONTROL.enable``. After every compute reset software must program the registers again and set ``enable``. The coefficient sets survive a compute reset, because the SRAMs have no reset, so they need not be loaded again.
 
 Port timing
 -----------

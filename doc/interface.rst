@@ -194,7 +194,7 @@ Statistics
 
 For every completed burst the block forms four sums over all of its ``4n`` estimates on all 16 lanes. Each sum uses the top eight bits of I and Q as signed 8-bit numbers (``e8 = est[15:8]`` of I or Q, and ``x8`` likewise from the input samples of the same lane and sweep).
 
-The residual ``d`` measures the noise against one fixed smoother that is the same for every coefficient set, so that the SNR reading does not depend on the set in use. It is four times the difference between ``x8[k]`` and the smoother ``(x8[k-1] + 2*x8[k] + x8[k+1]) / 4``, which is ``d[k] = 2*x8[k] - x8[k-1] - x8[k+1]``, a 10-bit signed number for I and for Q. At the band edges the missing neighbour is replaced by its mirror inside the sweep, ``x8[-1] = x8[1]`` and ``x8[n] = x8[n-2]``.
+The residual ``d`` measures the noise against one fixed smoother that is the same for every coefficient set, so that the noise reading does not depend on the set in use. It is four times the difference between ``x8[k]`` and the smoother ``(x8[k-1] + 2*x8[k] + x8[k+1]) / 4``, which is ``d[k] = 2*x8[k] - x8[k-1] - x8[k+1]``, a 10-bit signed number for I and for Q. At the band edges the missing neighbour is replaced by its mirror inside the sweep, ``x8[-1] = x8[1]`` and ``x8[n] = x8[n-2]``.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +236,7 @@ The new set is chosen from ``S'``:
 
 A low correlation against power means a large delay spread, so ``ds_bin`` rises with the delay spread and ``snr_bin`` with the SNR. Thresholds need not be sorted, because each bin counts the thresholds that are met. All products are exact.
 
-For white noise of variance ``s2`` in each of I and Q of the 8-bit samples, each term of ``R`` has the mean ``12 * s2``, while a term of ``P`` is about the channel power ``2 * s2 * SNR`` once the estimate is smoothed. With the scaling above, ``S'P / S'R`` is then about ``(2/3) * SNR``, so the threshold for an SNR boundary of ``q`` (as a power ratio) is ``SNR_THRESHOLD = 256 * (2/3) * q``, about ``171 * q``. The smoother's own error on a channel that is not flat adds to ``R``, so at large delay spreads the reading is lower than the true SNR, by the same amount for every set.
+For white noise of variance ``s2`` in each of I and Q of the 8-bit samples, each term of ``R`` has the mean ``12 * s2``. A term of ``P`` is the channel power ``2 * s2 * SNR`` plus the noise that the set passes, ``2 * s2 * G`` with ``G`` the sum of the squared taps (1 for a single centre tap, about ``1/T`` for a flat smoother). With the scaling above, ``S'P / S'R`` is then about ``(2/3) * (SNR + G)``, so the threshold for an SNR boundary of ``q`` (as a power ratio) is ``SNR_THRESHOLD = 256 * (2/3) * q``, about ``171 * q``, for boundaries well above ``G``. The smoother's own error on a channel that is not flat adds to ``R``, so at large delay spreads the reading is lower than the true SNR, by the same amount for every set.
 
 The row ``{S'R, S'Ci, S'Cr, S'P, 0, set}`` is then written and the port gets history.
 
@@ -280,9 +280,9 @@ Resets
 * bursts in flight are abandoned, give no further estimates and return no credit, and an update in progress is abandoned before its write;
 * every port loses its history and is no longer outstanding;
 * the registers return to their reset values and the AHB staging registers are emptied;
-* AHB accesses to the block end with an ERROR response.
+* AHB accesses to the block end with an ERROR response. This lasts until the compute domain has left reset and the AHB port has seen it, at most 3 ``clk`` cycles and then 3 ``hclk`` cycles after ``rst_n`` is released at the pin.
 
-The memories keep their contents, so the coefficient sets survive a compute reset. The registers do not, and ``CONTROL.enable`` returns to 0, so software must load the registers again and set ``enable`` before the stream resumes. ``ls_ready`` rises once the tiles and the sequencer have left reset and ``enable`` is 1. ``ls_ready`` rises no later than 3 ``clk`` cycles after the OKAY response of the write that sets ``enable``. A beat with ``ls_sop`` in the first cycle that ``ls_ready`` is high is accepted.
+The memories keep their contents, so the coefficient sets survive a compute reset. The registers do not, and ``CONTROL.enable`` returns to 0, so software must load the registers again and set ``enable`` before the stream resumes. ``ls_ready`` rises once the tiles and the sequencer have left reset and ``enable`` is 1. ``ls_ready`` rises no later than 3 ``clk`` cycles after the ``hclk`` edge at which the OKAY response of the write that sets ``enable`` is sampled. A beat with ``ls_sop`` in the first cycle that ``ls_ready`` is high is accepted.
 
 ``hresetn`` resets the AHB port only. While it is low, ``hreadyout`` is high, ``hresp`` is OKAY and no transfer is taken. An access whose request had already crossed to the compute domain completes there, so a whole-row memory write is either done or not done. Staging registers are emptied, which drops a row that was partly written. The stream is not affected. A transfer whose address phase is in the first ``hclk`` cycle after ``hresetn`` is released is taken.
 

@@ -26,7 +26,7 @@ Units
      - lane datapath and statistics, registered at every port
    * - ``che_delay_line``
      - tile
-     - nine-sample shift register and window select
+     - nine-sample shift register, window select and the residual of the fixed smoother
    * - ``che_fir``
      - tile
      - ten 16 x 12 multipliers and the two sums
@@ -116,7 +116,7 @@ Latency is counted in register edges after the input port register captures beat
      - tile
      - tile coefficient input register
    * - 7
-     - window
+     - window, residual of the fixed smoother
      - tile
      - one coefficient copy for each multiplier
    * - 8
@@ -140,7 +140,7 @@ Latency is counted in register edges after the input port register captures beat
      - tile
      -
    * - 13
-     - top byte saturated, statistics operands
+     - top byte saturated, statistics operands, power squares in carry-save form
      - tile
      - statistics take the estimate
    * - 14
@@ -165,7 +165,7 @@ Memories
 
 The three coefficient SRAMs hold 128 sets of five variants. Variant ``v`` of set ``s`` is in SRAM ``v/2`` at row ``{v mod 2, s}``, so half of the third SRAM is unused. Every beat reads one SRAM, chosen by its variant, so with five taps the middle SRAM is read on all but three beats of a sweep, and the AHB port writes a coefficient word in one of those free cycles.
 
-The statistics SRAM holds one 128-bit row for each port, with the averaged power, lag-one correlation and residual power, and the selected set. The row layout and the scaling are given in the interface document. Full-scale sums over an 816-subcarrier burst need 31, 32, 32 and 35 bits. Each field therefore drops its two lowest bits, and the residual four, so that the row holds 121 bits before the 7-bit set is added. Before the bits are dropped, the sums of a burst shorter than 409 subcarriers are shifted up to the scale of the longest burst, so a short burst keeps its low bits. A field's lowest kept bit is then worth at most four units of the top-eight-bit products at the longest burst, which is below the noise of any realistic estimate.
+The statistics SRAM holds one 128-bit row for each port, with the averaged power, lag-one correlation and residual power, and the selected set. The row layout and the scaling are given in the interface document. Full-scale sums over an 816-subcarrier burst need 31, 32, 32 and 35 bits. Each field therefore drops its two lowest bits, and the residual four, so that the four fields take 120 bits and the set and one zero bit the rest of the row. Before the bits are dropped, the sums of a burst shorter than 409 subcarriers are shifted up to the scale of the longest burst, so a short burst keeps its low bits. A field's lowest kept bit is then worth at most four units of the top-eight-bit products at the longest burst, sixteen for the residual, which is below the noise of any realistic estimate.
 
 The SRAMs have no reset and no write mask. The 256 history flops in ``che_stat_store`` are cleared by ``rst_n`` and read with the header, so a port's first burst after reset takes the default set whatever the SRAM holds. Staging registers of 64 and 128 bits on the compute side let the AHB port write a row whole.
 
@@ -174,7 +174,7 @@ The fakeram models have a typical view only. Their clock-to-output of 218 ps bec
 Statistics path and credit budget
 ---------------------------------
 
-The residual is taken from the input samples in delay line positions 3 to 5 while the beat is in position 4, with the burst's first and last flags choosing the mirrored neighbour, and is carried to edge 13 with the estimate. The tile accumulates its four sums as its estimates pass edge 13, copies them to a snapshot register after the burst's last estimate, and sends them to the top in four beats. The top adds the sixteen tiles, reads the port's row, scales the sums by the burst length, averages, runs the selection and writes the row. The credit leaves in the next cycle.
+The residual is taken from the input samples in delay line positions 3 to 5 while the beat is in position 4 and registered at edge 7. A sweep starts at a beat with the first flag and ends at the burst's last beat or where the next beat has the first flag, and these choose the mirrored neighbour. The residual is carried to edge 13 with the estimate. The tile accumulates its four sums as its estimates pass edge 13, copies them to a snapshot register after the burst's last estimate, and sends them to the top in four beats. The top adds the sixteen tiles, reads the port's row, scales the sums by the burst length, averages, runs the selection and writes the row. The credit leaves in the next cycle.
 
 The selection makes 22 comparisons with one shared multiplier of 16 x 31 bits, pipelined over several cycles, rather than 22 multipliers. The credit budget is 64 cycles after the last estimate at the output port, and the path is designed to use about 45. The shortest burst is 48 beats, so the update path takes one burst's statistics every 48 cycles and keeps the port of each burst in a short queue.
 

@@ -89,6 +89,7 @@ package che_model_pkg;
   endfunction
 
   class che_sums;
+    int nsc;
     longint p;
     longint cr;
     longint ci;
@@ -102,17 +103,16 @@ package che_model_pkg;
     endfunction
 
     function new();
+      nsc = NSC_MAX;
       clear();
     endfunction
 
     // previous is the estimate of k-1 in the same sweep, used when first is low
-    function void add(logic [31:0] est, logic [31:0] previous, logic [31:0] x, bit first);
+    function void add(logic [31:0] est, logic [31:0] previous, bit first);
       longint ei;
       longint eq;
       longint pi;
       longint pq;
-      longint di;
-      longint dq;
       ei = top8(est[31:16]);
       eq = top8(est[15:0]);
       p += ei * ei + eq * eq;
@@ -122,8 +122,14 @@ package che_model_pkg;
         cr += ei * pi + eq * pq;
         ci += eq * pi - ei * pq;
       end
-      di = ei - top8(x[31:16]);
-      dq = eq - top8(x[15:0]);
+    endfunction
+
+    // residual of input x against its neighbours in the sweep
+    function void add_residual(logic [31:0] lower, logic [31:0] x, logic [31:0] upper);
+      longint di;
+      longint dq;
+      di = 2 * top8(x[31:16]) - top8(lower[31:16]) - top8(upper[31:16]);
+      dq = 2 * top8(x[15:0]) - top8(lower[15:0]) - top8(upper[15:0]);
       r += di * di + dq * dq;
     endfunction
 
@@ -134,6 +140,23 @@ package che_model_pkg;
       r += other.r;
     endfunction
   endclass
+
+  // neighbours of subcarrier k in a sweep of n, mirrored at the band edges
+  function automatic int lower_neighbour(int k);
+    return (k == 0) ? 1 : k - 1;
+  endfunction
+
+  function automatic int upper_neighbour(int k, int n);
+    return (k == n - 1) ? n - 2 : k + 1;
+  endfunction
+
+  // largest g with n * 2^g <= 816
+  function automatic int scale_shift(int n);
+    int g;
+    g = 0;
+    while (n * (2 << g) <= NSC_MAX) g++;
+    return g;
+  endfunction
 
   // statistics row
 
@@ -207,6 +230,27 @@ package che_model_pkg;
     return ds_bin * 8 + snr_bin;
   endfunction
 
+  // burst sums at the scale of the longest burst and the widths of the row
+  function automatic che_fields_t scaled(che_sums sums);
+    che_fields_t x;
+    int g;
+    g = scale_shift(sums.nsc);
+    x.p = (sums.p << g) >> 2;
+    x.cr = (sums.cr << g) >>> 2;
+    x.ci = (sums.ci << g) >>> 2;
+    x.r = (sums.r << g) >> 4;
+    x.set = 0;
+    return x;
+  endfunction
+
+  function automatic bit fits_row(che_fields_t x);
+    if (x.p < 0 || x.p >= (longint'(1) << 29)) return 0;
+    if (x.cr < -(longint'(1) << 29) || x.cr >= (longint'(1) << 29)) return 0;
+    if (x.ci < -(longint'(1) << 29) || x.ci >= (longint'(1) << 29)) return 0;
+    if (x.r < 0 || x.r >= (longint'(1) << 31)) return 0;
+    return 1;
+  endfunction
+
   // the update of one port from the burst sums
   function automatic logic [127:0] update_row(che_sums sums, logic [127:0] stored, bit fresh, int weight,
                                               logic [15:0] ds_threshold [15],
@@ -214,10 +258,7 @@ package che_model_pkg;
     che_fields_t x;
     che_fields_t s;
     che_fields_t n;
-    x.p = sums.p >> 2;
-    x.cr = sums.cr >>> 2;
-    x.ci = sums.ci >>> 2;
-    x.r = sums.r >> 2;
+    x = scaled(sums);
     if (fresh) begin
       n = x;
     end else begin
@@ -306,6 +347,13 @@ package che_model_pkg;
     bit complete;
     int checked;
 
+    // estimates dropped by a compute reset, or left to chance by it
+    bit abandoned;
+    bit in_doubt;
+
+    // how a receiver took it: 0 not yet, 1 whole, 2 cut
+    int received;
+
     function new(int id, int port, int nsc, int set, bit fresh, longint cycle);
       this.id = id;
       this.port = port;
@@ -318,6 +366,9 @@ package che_model_pkg;
       cut = 0;
       complete = 0;
       checked = 0;
+      abandoned = 0;
+      in_doubt = 0;
+      received = 0;
     endfunction
   endclass
 
@@ -338,7 +389,8 @@ package che_model_pkg;
 
   typedef enum int {AHB_OKAY = 0, AHB_ERROR = 1} che_resp_t;
 
-  typedef enum int {MAP_NONE, MAP_ID, MAP_WEIGHT, MAP_DEFAULT, MAP_STATUS, MAP_DS, MAP_SNR, MAP_COEF, MAP_STAT} map_t;
+  typedef enum int {MAP_NONE, MAP_ID, MAP_WEIGHT, MAP_DEFAULT, MAP_STATUS, MAP_CONTROL, MAP_DS, MAP_SNR, MAP_COEF,
+                    MAP_STAT} map_t;
 
   // the block at transaction level
 
@@ -357,6 +409,7 @@ package che_model_pkg;
     logic [6:0] default_set;
     logic [3:0] flags;
     logic [7:0] error_port;
+    bit enable;
     logic [15:0] ds_threshold [15];
     logic [15:0] snr_threshold [7];
 
@@ -422,6 +475,7 @@ package che_model_pkg;
       default_set = 7'd0;
       flags = 4'd0;
       error_port = 8'd0;
+      enable = 0;
       foreach (ds_threshold[i]) ds_threshold[i] = 16'd0;
       foreach (snr_threshold[j]) snr_threshold[j] = 16'd0;
     endfunction
@@ -447,12 +501,16 @@ package che_model_pkg;
         if (open_update[p] != null) rows[p].close(NEVER);
         open_update[p] = null;
       end
+      if (in_burst) active.abandoned = 1;
       in_burst = 0;
       active = null;
       foreach (est_queue[i])
         if (est_queue[i].due <= cycle + 1) begin
           est_queue[i].optional = 1;
+          est_queue[i].burst.in_doubt = 1;
           keep.push_back(est_queue[i]);
+        end else begin
+          est_queue[i].burst.abandoned = 1;
         end
       est_queue = keep;
       foreach (credit_queue[i]) begin
@@ -616,13 +674,18 @@ package che_model_pkg;
       che_sums total;
       int n;
       int k;
+      int base;
       total = new();
       n = b.nsc;
+      total.nsc = n;
       for (int beat = 0; beat < 4 * n; beat++) begin
         k = beat % n;
-        for (int lane = 0; lane < LANES; lane++)
-          total.add(b.est[beat][32 * lane +: 32], (k > 0) ? b.est[beat - 1][32 * lane +: 32] : 32'h0,
-                    b.x[beat][32 * lane +: 32], k == 0);
+        base = beat - k;
+        for (int lane = 0; lane < LANES; lane++) begin
+          total.add(b.est[beat][32 * lane +: 32], (k > 0) ? b.est[beat - 1][32 * lane +: 32] : 32'h0, k == 0);
+          total.add_residual(b.x[base + lower_neighbour(k)][32 * lane +: 32], b.x[beat][32 * lane +: 32],
+                             b.x[base + upper_neighbour(k, n)][32 * lane +: 32]);
+        end
       end
       return total;
     endfunction
@@ -633,6 +696,7 @@ package che_model_pkg;
       logic [127:0] stored;
       logic [127:0] fresh_row;
       sums = burst_sums(b);
+      if (!fits_row(scaled(sums))) fail($sformatf("bench: scaled sums of port %0d beyond their fields", b.port));
       last_sums[b.port] = sums;
       last_fresh[b.port] = b.fresh;
       stored = rows[b.port].known() ? rows[b.port].current() : '0;
@@ -680,6 +744,7 @@ package che_model_pkg;
       if (address == 16'h0004) return MAP_WEIGHT;
       if (address == 16'h0008) return MAP_DEFAULT;
       if (address == 16'h000c) return MAP_STATUS;
+      if (address == 16'h0010) return MAP_CONTROL;
       if (address >= 16'h0040 && address <= 16'h0078) begin
         index = (int'(address) - 'h40) / 4;
         return MAP_DS;
@@ -765,6 +830,7 @@ package che_model_pkg;
         MAP_WEIGHT: weight = write_data[2:0];
         MAP_DEFAULT: default_set = write_data[6:0];
         MAP_STATUS: flags = flags & ~write_data[3:0];
+        MAP_CONTROL: enable = enable | write_data[0];
         MAP_DS: ds_threshold[write_index] = write_data[15:0];
         MAP_SNR: snr_threshold[write_index] = write_data[15:0];
         MAP_COEF: coef[write_index / SETS][write_index % SETS].close(done);
@@ -816,6 +882,7 @@ package che_model_pkg;
         MAP_WEIGHT: data.push_back({29'h0, weight});
         MAP_DEFAULT: data.push_back({25'h0, default_set});
         MAP_STATUS: data.push_back({16'h0, error_port, 4'h0, flags});
+        MAP_CONTROL: data.push_back({31'h0, enable});
         MAP_DS: data.push_back({16'h0, ds_threshold[index]});
         MAP_SNR: data.push_back({16'h0, snr_threshold[index]});
         MAP_COEF: begin

@@ -10,6 +10,7 @@ module che_cfg (
   output logic         ack_error,
   output logic [31:0]  ack_rdata,
   output logic         armed,
+  output logic         enable,
   output logic [2:0]   weight,
   output logic [6:0]   default_set,
   output logic [239:0] ds_threshold,
@@ -50,6 +51,7 @@ module che_cfg (
   logic        select_weight;
   logic        select_default;
   logic        select_status;
+  logic        select_control;
   logic        select_ds;
   logic        select_snr;
   logic        select_coef;
@@ -150,11 +152,12 @@ module che_cfg (
   assign select_weight = address == 14'h0001;
   assign select_default = address == 14'h0002;
   assign select_status = address == 14'h0003;
+  assign select_control = address == 14'h0004;
   assign select_ds = address[13:4] == 10'h001 && address[3:0] != 4'hf;
   assign select_snr = address[13:3] == 11'h004 && address[2:0] != 3'h7;
   assign select_coef = address[13:11] == 3'b010 && address[10:8] <= 3'd4;
   assign select_stat = address[13:10] == 4'b1000;
-  assign mapped = select_id || select_weight || select_default || select_status
+  assign mapped = select_id || select_weight || select_default || select_status || select_control
                   || select_ds || select_snr || select_coef || select_stat;
 
   assign ds_index = address[3:0];
@@ -177,6 +180,15 @@ module che_cfg (
       if (select_default) begin
         default_set <= data[6:0];
       end
+    end
+  end
+
+  // stream enable, cleared only by the compute reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+    end else if (decoding && write && select_control && data[0]) begin
+      enable <= 1'b1;
     end
   end
 
@@ -234,6 +246,9 @@ module che_cfg (
     if (select_status) begin
       register_data[15:8] = flag_port;
       register_data[3:0] = flags;
+    end
+    if (select_control) begin
+      register_data[0] = enable;
     end
     for (int i = 0; i < 15; i++) begin
       if (select_ds && ds_index == 4'(i)) begin

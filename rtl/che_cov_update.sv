@@ -5,12 +5,13 @@ module che_cov_update (
 
   input  logic         burst_done,
   input  logic [7:0]   burst_port,
+  input  logic [9:0]   burst_nsc,
   input  logic         burst_fresh,
 
   input  logic [30:0]  sum_power,
   input  logic [31:0]  sum_corr_re,
   input  logic [31:0]  sum_corr_im,
-  input  logic [32:0]  sum_residual,
+  input  logic [34:0]  sum_residual,
   input  logic         stats_ready,
   output logic         stats_take,
 
@@ -46,11 +47,14 @@ module che_cov_update (
   logic       pending_clock;
   logic       pending_valid;
   logic [7:0] pending_port;
+  logic [9:0] pending_nsc;
   logic       pending_fresh;
+  logic [2:0] pending_shift;
   logic       engine_clock;
   logic [7:0] engine_port;
   logic       engine_fresh;
   logic [2:0] engine_weight;
+  logic [2:0] engine_shift;
 
   logic phase_row;
   logic phase_step;
@@ -73,7 +77,18 @@ module che_cov_update (
 
   always_ff @(posedge pending_clock) begin
     pending_port <= burst_port;
+    pending_nsc <= burst_nsc;
     pending_fresh <= burst_fresh;
+  end
+
+  // largest shift g with nsc * 2^g <= 816
+  always_comb begin
+    pending_shift = 3'd0;
+    for (int g = 1; g <= 6; g++) begin
+      if (pending_nsc <= 10'(816 >> g)) begin
+        pending_shift = 3'(g);
+      end
+    end
   end
 
   // read, average, select, write
@@ -132,6 +147,7 @@ module che_cov_update (
     engine_port <= pending_port;
     engine_fresh <= pending_fresh;
     engine_weight <= weight;
+    engine_shift <= pending_shift;
   end
 
   logic        [28:0] old_power;
@@ -149,18 +165,13 @@ module che_cov_update (
   logic signed [29:0] new_corr_im;
   logic        [30:0] new_residual;
 
-  // sums scaled to the field widths
+  // sums brought to the scale of the longest burst and to the field widths
   logic        [28:0] scaled_power;
   logic signed [29:0] scaled_corr_re;
   logic signed [29:0] scaled_corr_im;
   logic        [30:0] scaled_residual;
 
-  assign scaled_power = 29'(sum_power >> 2);
-  assign scaled_corr_re = 30'(signed'(sum_corr_re) >>> 2);
-  assign scaled_corr_im = 30'(signed'(sum_corr_im) >>> 2);
-  assign scaled_residual = 31'(sum_residual >> 2);
-
-  // stored row
+  // stored row, with the scaled sums beside it
   logic row_clock;
 
   che_clock_gate u_row_gate (
@@ -175,6 +186,13 @@ module che_cov_update (
     old_corr_re <= row_fields[58:29];
     old_corr_im <= row_fields[88:59];
     old_residual <= row_fields[119:89];
+  end
+
+  always_ff @(posedge row_clock) begin
+    scaled_power <= 29'(({6'd0, sum_power} << engine_shift) >> 2);
+    scaled_corr_re <= 30'(signed'({{6{sum_corr_re[31]}}, sum_corr_re} << engine_shift) >>> 2);
+    scaled_corr_im <= 30'(signed'({{6{sum_corr_im[31]}}, sum_corr_im} << engine_shift) >>> 2);
+    scaled_residual <= 31'(({6'd0, sum_residual} << engine_shift) >> 4);
   end
 
   // difference, one bit wider than the field

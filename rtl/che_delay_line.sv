@@ -1,20 +1,20 @@
 module che_delay_line #(
   parameter int TAPS = che_pkg::TAPS
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        lane_valid,
-  input  logic        lane_sop,
-  input  logic        lane_last,
-  input  logic        lane_first,
-  input  logic [2:0]  lane_variant,
-  input  logic [31:0] lane_data,
-  output logic        ahead_valid,
-  output logic        center_valid,
-  output logic [2:0]  center_control,
-  output logic [15:0] center_sample_top,
-  output logic [31:0] window [TAPS]
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+  input  logic                                  lane_valid,
+  input  logic                                  lane_sop,
+  input  logic                                  lane_last,
+  input  logic                                  lane_first,
+  input  logic [2:0]                            lane_variant,
+  input  logic [31:0]                           lane_data,
+  output logic                                  ahead_valid,
+  output logic                                  center_valid,
+  output logic [2:0]                            center_control,
+  output logic [2*che_pkg::DEVIATION_WIDTH-1:0] center_deviation,
+  output logic [31:0]                           window [TAPS]
 );
 
   import che_pkg::*;
@@ -32,6 +32,10 @@ module che_delay_line #(
   // one-hot variant, one copy for each tap and byte, because a select
   // reaches two pins of each multiplexer cell
   logic [TAPS-1:0]        select [TAPS][4];
+
+  // sweep edges of the centre beat, one copy for I and for Q
+  logic                   sweep_start [2];
+  logic                   sweep_end [2];
 
   assign reset = !rst_n;
 
@@ -108,6 +112,8 @@ module che_delay_line #(
     assign variant[p] = beat_variant;
   end
 
+  // The flags mark no sweep end inside a burst, so a beat ends its sweep
+  // when the next beat starts one, or when it ends the burst.
   always_ff @(posedge position_clk[CENTER]) begin
     if (reset) begin
       center_control <= '0;
@@ -115,6 +121,10 @@ module che_delay_line #(
         for (int lane_byte = 0; lane_byte < 4; lane_byte++) begin
           select[tap][lane_byte] <= '0;
         end
+      end
+      for (int half = 0; half < 2; half++) begin
+        sweep_start[half] <= 1'b0;
+        sweep_end[half] <= 1'b0;
       end
     end else begin
       center_control <= control[CENTER - 1];
@@ -124,6 +134,10 @@ module che_delay_line #(
             select[tap][lane_byte][v] <= variant[CENTER - 1] == 3'(v);
           end
         end
+      end
+      for (int half = 0; half < 2; half++) begin
+        sweep_start[half] <= control[CENTER - 1][0];
+        sweep_end[half] <= control[CENTER - 1][1] || control[CENTER - 2][0];
       end
     end
   end
@@ -140,8 +154,27 @@ module che_delay_line #(
     end
   end
 
+  // deviation of the top bytes from the fixed smoother, with the missing
+  // neighbour mirrored at a sweep edge and Q in the low half
+  for (genvar half = 0; half < 2; half++) begin : half_deviation
+    logic signed [7:0]                 previous;
+    logic signed [7:0]                 current;
+    logic signed [7:0]                 next;
+    logic signed [7:0]                 left;
+    logic signed [7:0]                 right;
+    logic signed [DEVIATION_WIDTH-1:0] deviation;
+
+    assign previous = position[CENTER + 1][16 * half + 8 +: 8];
+    assign current = position[CENTER][16 * half + 8 +: 8];
+    assign next = position[CENTER - 1][16 * half + 8 +: 8];
+    assign left = sweep_start[half] ? next : previous;
+    assign right = sweep_end[half] ? previous : next;
+    assign deviation = (DEVIATION_WIDTH'(current) <<< 1) - DEVIATION_WIDTH'(left) - DEVIATION_WIDTH'(right);
+
+    assign center_deviation[DEVIATION_WIDTH * half +: DEVIATION_WIDTH] = deviation;
+  end
+
   assign ahead_valid = valid[CENTER - 1];
   assign center_valid = valid[CENTER];
-  assign center_sample_top = {position[CENTER][31:24], position[CENTER][15:8]};
 
 endmodule

@@ -1,20 +1,20 @@
 module che_fir #(
   parameter int TAPS = che_pkg::TAPS
 ) (
-  input  logic                          clk,
-  input  logic                          rst_n,
-  input  logic                          scan_en,
-  input  logic                          ahead_valid,
-  input  logic                          center_valid,
-  input  logic [2:0]                    center_control,
-  input  logic [15:0]                   center_sample_top,
-  input  logic [31:0]                   window [TAPS],
-  input  logic [59:0]                   coef_data,
-  output logic                          filter_valid,
-  output logic [2:0]                    filter_control,
-  output logic [15:0]                   filter_sample_top,
-  output logic [che_pkg::SUM_WIDTH-1:0] filter_sum [2],
-  output logic [che_pkg::SUM_WIDTH-1:0] filter_carry [2]
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+  input  logic                                  ahead_valid,
+  input  logic                                  center_valid,
+  input  logic [2:0]                            center_control,
+  input  logic [2*che_pkg::DEVIATION_WIDTH-1:0] center_deviation,
+  input  logic [31:0]                           window [TAPS],
+  input  logic [59:0]                           coef_data,
+  output logic                                  filter_valid,
+  output logic [2:0]                            filter_control,
+  output logic [2*che_pkg::DEVIATION_WIDTH-1:0] filter_deviation,
+  output logic [che_pkg::SUM_WIDTH-1:0]         filter_sum [2],
+  output logic [che_pkg::SUM_WIDTH-1:0]         filter_carry [2]
 );
 
   import che_pkg::*;
@@ -53,12 +53,12 @@ module che_fir #(
   end
 
   // window and one coefficient copy for each multiplier
-  logic                  window_clk;
-  logic                  window_valid;
-  logic [2:0]            window_control;
-  logic [15:0]           window_sample_top;
-  logic [31:0]           window_data [TAPS];
-  logic [COEF_WIDTH-1:0] coefficient_copy [TAPS][2];
+  logic                         window_clk;
+  logic                         window_valid;
+  logic [2:0]                   window_control;
+  logic [2*DEVIATION_WIDTH-1:0] window_deviation;
+  logic [31:0]                  window_data [TAPS];
+  logic [COEF_WIDTH-1:0]        coefficient_copy [TAPS][2];
 
   che_clock_gate u_window_gate (
     .clk         (clk),
@@ -84,7 +84,7 @@ module che_fir #(
   end
 
   always_ff @(posedge window_clk) begin
-    window_sample_top <= center_sample_top;
+    window_deviation <= center_deviation;
     for (int tap = 0; tap < TAPS; tap++) begin
       window_data[tap] <= window[tap];
       for (int half = 0; half < 2; half++) begin
@@ -94,28 +94,28 @@ module che_fir #(
   end
 
   // product stages
-  logic [PRODUCT_STAGES-1:0] product_clk;
-  logic [PRODUCT_STAGES-1:0] product_valid;
-  logic [2:0]                product_control [PRODUCT_STAGES];
-  logic [15:0]               product_sample_top [PRODUCT_STAGES];
-  logic [PRODUCT_WIDTH-1:0]  product_rows [TAPS][2][TAP_ROWS];
+  logic [PRODUCT_STAGES-1:0]    product_clk;
+  logic [PRODUCT_STAGES-1:0]    product_valid;
+  logic [2:0]                   product_control [PRODUCT_STAGES];
+  logic [2*DEVIATION_WIDTH-1:0] product_deviation [PRODUCT_STAGES];
+  logic [PRODUCT_WIDTH-1:0]     product_rows [TAPS][2][TAP_ROWS];
 
   for (genvar stage = 0; stage < PRODUCT_STAGES; stage++) begin : product_stage
-    logic        feed_valid;
-    logic [2:0]  feed_control;
-    logic [15:0] feed_sample_top;
-    logic        stage_valid;
-    logic [2:0]  stage_control;
-    logic [15:0] stage_sample_top;
+    logic                         feed_valid;
+    logic [2:0]                   feed_control;
+    logic [2*DEVIATION_WIDTH-1:0] feed_deviation;
+    logic                         stage_valid;
+    logic [2:0]                   stage_control;
+    logic [2*DEVIATION_WIDTH-1:0] stage_deviation;
 
     if (stage == 0) begin : from_window
       assign feed_valid = window_valid;
       assign feed_control = window_control;
-      assign feed_sample_top = window_sample_top;
+      assign feed_deviation = window_deviation;
     end else begin : from_product
       assign feed_valid = product_valid[stage - 1];
       assign feed_control = product_control[stage - 1];
-      assign feed_sample_top = product_sample_top[stage - 1];
+      assign feed_deviation = product_deviation[stage - 1];
     end
 
     che_clock_gate u_product_gate (
@@ -142,12 +142,12 @@ module che_fir #(
     end
 
     always_ff @(posedge product_clk[stage]) begin
-      stage_sample_top <= feed_sample_top;
+      stage_deviation <= feed_deviation;
     end
 
     assign product_valid[stage] = stage_valid;
     assign product_control[stage] = stage_control;
-    assign product_sample_top[stage] = stage_sample_top;
+    assign product_deviation[stage] = stage_deviation;
   end
 
   // I in the upper half of a lane word, Q in the lower
@@ -268,7 +268,7 @@ module che_fir #(
   end
 
   always_ff @(posedge sum_clk) begin
-    filter_sample_top <= product_sample_top[PRODUCT_STAGES - 1];
+    filter_deviation <= product_deviation[PRODUCT_STAGES - 1];
   end
 
   for (genvar half = 0; half < 2; half++) begin : half_sum

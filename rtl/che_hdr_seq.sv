@@ -26,9 +26,11 @@ module che_hdr_seq (
   output logic       est_valid,
   output logic       est_sop,
   output logic [7:0] est_port,
+  output logic [9:0] est_nsc,
 
   output logic       burst_done,
   output logic [7:0] burst_port,
+  output logic [9:0] burst_nsc,
   output logic       burst_fresh,
 
   input  logic       credit_valid,
@@ -54,6 +56,7 @@ module che_hdr_seq (
   logic [1:0] sweep;
   logic [9:0] sweep_reload;
   logic [7:0] port;
+  logic [9:0] nsc;
   logic [7:0] cut_port;
   logic       fresh;
 
@@ -127,6 +130,7 @@ module che_hdr_seq (
       sweep <= 2'd0;
       sweep_reload <= ls_nsc_q - 10'd1;
       port <= ls_port_q;
+      nsc <= ls_nsc_q;
       cut_port <= ls_port_q;
     end else if (follow && sweep_end) begin
       leading <= 2'd0;
@@ -198,6 +202,7 @@ module che_hdr_seq (
   end
 
   assign burst_port = port;
+  assign burst_nsc = nsc;
   assign burst_fresh = fresh;
 
   // beat pipeline, edge 1
@@ -207,6 +212,7 @@ module che_hdr_seq (
   logic       stage_valid [2:LAST_STAGE];
   logic       stage_sop [2:LAST_STAGE];
   logic [7:0] stage_port [2:LAST_STAGE];
+  logic [9:0] stage_nsc [2:LAST_STAGE];
   logic [2:0] variant_2;
 
   always_ff @(posedge clk) begin
@@ -257,8 +263,10 @@ module che_hdr_seq (
 
   always_ff @(posedge pipeline_clock) begin
     stage_port[2] <= port;
+    stage_nsc[2] <= nsc;
     for (int s = 3; s <= LAST_STAGE; s++) begin
       stage_port[s] <= stage_port[s-1];
+      stage_nsc[s] <= stage_nsc[s-1];
     end
     variant_2 <= variant_1;
   end
@@ -278,5 +286,6 @@ module che_hdr_seq (
   assign est_valid = stage_valid[LAST_STAGE];
   assign est_sop = stage_sop[LAST_STAGE];
   assign est_port = stage_port[LAST_STAGE];
+  assign est_nsc = stage_nsc[LAST_STAGE];
 
 endmodule

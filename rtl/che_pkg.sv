@@ -32,7 +32,10 @@ package che_pkg;
   localparam int TERM_WIDTH = 17;
   localparam int POWER_WIDTH = 27;
   localparam int CORRELATION_WIDTH = 28;
-  localparam int RESIDUAL_WIDTH = 29;
+  localparam int RESIDUAL_WIDTH = 31;
+
+  // deviation of a top byte from the fixed smoother, 2 x[k] - x[k-1] - x[k+1]
+  localparam int DEVIATION_WIDTH = 10;
 
   // bits of the two rows that che_csa_tree leaves from rows whose bits are
   // variable or constant one, and else constant zero. The result holds the

@@ -9,7 +9,7 @@ module che_reduce (
   output logic [30:0]  sum_power,
   output logic [31:0]  sum_corr_re,
   output logic [31:0]  sum_corr_im,
-  output logic [32:0]  sum_residual,
+  output logic [34:0]  sum_residual,
   output logic         stats_ready,
   input  logic         stats_take
 );
@@ -17,23 +17,26 @@ module che_reduce (
   // tiles in the four groups of the broadcast regions
   localparam int GROUPS = 4;
 
-  logic        beat_valid;
-  logic [1:0]  beat;
-  logic        partial_valid;
-  logic [1:0]  partial_beat;
-  logic        total_valid;
-  logic [1:0]  total_beat;
-  logic [32:0] tile_sum [16];
-  logic [32:0] group_sum [GROUPS];
-  logic [32:0] group_carry [GROUPS];
-  logic [32:0] partial_sum [GROUPS];
-  logic [32:1] partial_carry [GROUPS];
-  logic [32:0] rows [2*GROUPS];
-  logic [32:0] tree_sum;
-  logic [32:0] tree_carry;
-  logic [32:0] total_sum;
-  logic [32:1] total_carry;
-  logic [32:0] total;
+  // the residual of sixteen tiles is the widest sum
+  localparam int WIDTH = 35;
+
+  logic             beat_valid;
+  logic [1:0]       beat;
+  logic             partial_valid;
+  logic [1:0]       partial_beat;
+  logic             total_valid;
+  logic [1:0]       total_beat;
+  logic [WIDTH-1:0] tile_sum [16];
+  logic [WIDTH-1:0] group_sum [GROUPS];
+  logic [WIDTH-1:0] group_carry [GROUPS];
+  logic [WIDTH-1:0] partial_sum [GROUPS];
+  logic [WIDTH-1:1] partial_carry [GROUPS];
+  logic [WIDTH-1:0] rows [2*GROUPS];
+  logic [WIDTH-1:0] tree_sum;
+  logic [WIDTH-1:0] tree_carry;
+  logic [WIDTH-1:0] total_sum;
+  logic [WIDTH-1:1] total_carry;
+  logic [WIDTH-1:0] total;
 
   // every tile sends P, Cr, Ci and R on four consecutive cycles
   assign beat_valid = |st_valid;
@@ -59,14 +62,14 @@ module che_reduce (
   // four tiles to carry-save form next to the tile outputs, so the long wires see no carry chain
   always_comb begin
     for (int t = 0; t < 16; t++) begin
-      tile_sum[t] = 33'(signed'(st_data[32*t +: 32]));
+      tile_sum[t] = WIDTH'(signed'(st_data[32*t +: 32]));
     end
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     che_csa_tree #(
       .ROWS  (4),
-      .WIDTH (33)
+      .WIDTH (WIDTH)
     ) u_tree (
       .rows  (tile_sum[4*g +: 4]),
       .sum   (group_sum[g]),
@@ -87,7 +90,7 @@ module che_reduce (
   always_ff @(posedge partial_clock) begin
     for (int g = 0; g < GROUPS; g++) begin
       partial_sum[g] <= group_sum[g];
-      partial_carry[g] <= 32'(group_carry[g] >> 1);
+      partial_carry[g] <= (WIDTH-1)'(group_carry[g] >> 1);
     end
   end
 
@@ -101,7 +104,7 @@ module che_reduce (
   // sixteen tiles in carry-save form
   che_csa_tree #(
     .ROWS  (2*GROUPS),
-    .WIDTH (33)
+    .WIDTH (WIDTH)
   ) u_total_tree (
     .rows  (rows),
     .sum   (tree_sum),
@@ -119,7 +122,7 @@ module che_reduce (
 
   always_ff @(posedge total_clock) begin
     total_sum <= tree_sum;
-    total_carry <= 32'(tree_carry >> 1);
+    total_carry <= (WIDTH-1)'(tree_carry >> 1);
   end
 
   // final add into the field of its beat

@@ -1,20 +1,20 @@
 module che_round_sat
   import che_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 scan_en,
-  input  logic                 filter_valid,
-  input  logic [2:0]           filter_control,
-  input  logic [15:0]          filter_sample_top,
-  input  logic [SUM_WIDTH-1:0] filter_sum [2],
-  input  logic [SUM_WIDTH-1:0] filter_carry [2],
-  output logic                 round_valid,
-  output logic [2:0]           round_control,
-  output logic [15:0]          round_sample_top,
-  output logic [15:0]          saturated_top,
-  output logic                 estimate_valid,
-  output logic [31:0]          estimate
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic                         filter_valid,
+  input  logic [2:0]                   filter_control,
+  input  logic [2*DEVIATION_WIDTH-1:0] filter_deviation,
+  input  logic [SUM_WIDTH-1:0]         filter_sum [2],
+  input  logic [SUM_WIDTH-1:0]         filter_carry [2],
+  output logic                         round_valid,
+  output logic [2:0]                   round_control,
+  output logic [2*DEVIATION_WIDTH-1:0] round_deviation,
+  output logic [15:0]                  saturated_top,
+  output logic                         estimate_valid,
+  output logic [31:0]                  estimate
 );
 
   localparam int HIGH_BITS = ROUNDED_WIDTH;
@@ -120,7 +120,7 @@ module che_round_sat
   end
 
   always_ff @(posedge round_clk) begin
-    round_sample_top <= filter_sample_top;
+    round_deviation <= filter_deviation;
   end
 
   // saturation of the top bytes, which also go to the statistics

@@ -20,23 +20,23 @@ module che_tile #(
 
   import che_pkg::*;
 
-  logic                 ahead_valid;
-  logic                 center_valid;
-  logic [2:0]           center_control;
-  logic [15:0]          center_sample_top;
-  logic [31:0]          window [TAPS];
-  logic                 filter_valid;
-  logic [2:0]           filter_control;
-  logic [15:0]          filter_sample_top;
-  logic [SUM_WIDTH-1:0] filter_sum [2];
-  logic [SUM_WIDTH-1:0] filter_carry [2];
-  logic                 round_valid;
-  logic [2:0]           round_control;
-  logic [15:0]          round_sample_top;
-  logic [15:0]          saturated_top;
-  logic                 estimate_valid;
-  logic [31:0]          estimate;
-  logic                 output_clk;
+  logic                         ahead_valid;
+  logic                         center_valid;
+  logic [2:0]                   center_control;
+  logic [2*DEVIATION_WIDTH-1:0] center_deviation;
+  logic [31:0]                  window [TAPS];
+  logic                         filter_valid;
+  logic [2:0]                   filter_control;
+  logic [2*DEVIATION_WIDTH-1:0] filter_deviation;
+  logic [SUM_WIDTH-1:0]         filter_sum [2];
+  logic [SUM_WIDTH-1:0]         filter_carry [2];
+  logic                         round_valid;
+  logic [2:0]                   round_control;
+  logic [2*DEVIATION_WIDTH-1:0] round_deviation;
+  logic [15:0]                  saturated_top;
+  logic                         estimate_valid;
+  logic [31:0]                  estimate;
+  logic                         output_clk;
 
   che_delay_line #(
     .TAPS (TAPS)
@@ -53,7 +53,7 @@ module che_tile #(
     .ahead_valid       (ahead_valid),
     .center_valid      (center_valid),
     .center_control    (center_control),
-    .center_sample_top (center_sample_top),
+    .center_deviation  (center_deviation),
     .window            (window)
   );
 
@@ -66,12 +66,12 @@ module che_tile #(
     .ahead_valid       (ahead_valid),
     .center_valid      (center_valid),
     .center_control    (center_control),
-    .center_sample_top (center_sample_top),
+    .center_deviation  (center_deviation),
     .window            (window),
     .coef_data         (coef_data),
     .filter_valid      (filter_valid),
     .filter_control    (filter_control),
-    .filter_sample_top (filter_sample_top),
+    .filter_deviation  (filter_deviation),
     .filter_sum        (filter_sum),
     .filter_carry      (filter_carry)
   );
@@ -82,12 +82,12 @@ module che_tile #(
     .scan_en           (scan_en),
     .filter_valid      (filter_valid),
     .filter_control    (filter_control),
-    .filter_sample_top (filter_sample_top),
+    .filter_deviation  (filter_deviation),
     .filter_sum        (filter_sum),
     .filter_carry      (filter_carry),
     .round_valid       (round_valid),
     .round_control     (round_control),
-    .round_sample_top  (round_sample_top),
+    .round_deviation   (round_deviation),
     .saturated_top     (saturated_top),
     .estimate_valid    (estimate_valid),
     .estimate          (estimate)
@@ -106,15 +106,15 @@ module che_tile #(
   end
 
   che_tile_stats u_stats (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .round_valid      (round_valid),
-    .round_control    (round_control),
-    .round_sample_top (round_sample_top),
-    .saturated_top    (saturated_top),
-    .st_valid         (st_valid),
-    .st_data          (st_data)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .round_valid     (round_valid),
+    .round_control   (round_control),
+    .round_deviation (round_deviation),
+    .saturated_top   (saturated_top),
+    .st_valid        (st_valid),
+    .st_data         (st_data)
   );
 
   // the chains are stitched in the layout

@@ -1,22 +1,20 @@
 module che_tile_stats
   import che_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        round_valid,
-  input  logic [2:0]  round_control,
-  input  logic [15:0] round_sample_top,
-  input  logic [15:0] saturated_top,
-  output logic        st_valid,
-  output logic [31:0] st_data
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic                         round_valid,
+  input  logic [2:0]                   round_control,
+  input  logic [2*DEVIATION_WIDTH-1:0] round_deviation,
+  input  logic [15:0]                  saturated_top,
+  output logic                         st_valid,
+  output logic [31:0]                  st_data
 );
 
   localparam int BYTE = 8;
-  localparam int DIFFERENCE = BYTE + 1;
   localparam int POWER_TERM_WIDTH = 2 * BYTE;
-  localparam int SQUARE_ROWS = 2 * BYTE + 1;
-  localparam int RESIDUAL_ROWS = 2 * DIFFERENCE + 1;
+  localparam int RESIDUAL_TERM_WIDTH = 2 * DEVIATION_WIDTH - 1;
   localparam int PRODUCT_ROWS = 2 * BYTE + 1;
   localparam int IMAGINARY_ROWS = 2 * BYTE + 2;
 
@@ -27,12 +25,12 @@ module che_tile_stats
   // Folded square of a signed number: the diagonal bits, each cross product
   // once at twice its weight, and the sign column inverted. The rows leave
   // the constant that square_offset gives.
-  function automatic logic [TERM_WIDTH-1:0] square_row(
-    input logic [DIFFERENCE-1:0] a,
-    input int                    width,
-    input int                    index
+  function automatic logic [RESIDUAL_TERM_WIDTH-1:0] square_row(
+    input logic [DEVIATION_WIDTH-1:0] a,
+    input int                         width,
+    input int                         index
   );
-    logic [TERM_WIDTH-1:0] row;
+    logic [RESIDUAL_TERM_WIDTH-1:0] row;
     row = '0;
     row[2 * index] = a[index];
     for (int j = index + 1; j < width - 1; j++) begin
@@ -44,8 +42,76 @@ module che_tile_stats
     return row;
   endfunction
 
-  function automatic logic [TERM_WIDTH-1:0] square_offset(input int width);
-    return TERM_WIDTH'((1 << width) - (1 << (2 * width - 1)));
+  function automatic logic [RESIDUAL_TERM_WIDTH-1:0] square_offset(input int width);
+    return RESIDUAL_TERM_WIDTH'((1 << width) - (1 << (2 * width - 1)));
+  endfunction
+
+  // bits that square_row can set
+  function automatic logic [RESIDUAL_TERM_WIDTH-1:0] square_mask(input int width, input int index);
+    logic [RESIDUAL_TERM_WIDTH-1:0] mask;
+    mask = '0;
+    mask[2 * index] = 1'b1;
+    for (int j = index + 1; j < width - 1; j++) begin
+      mask[index + j + 1] = 1'b1;
+    end
+    if (index < width - 1) begin
+      mask[index + width] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  // Rows of a deviation square whose bits do not meet share one row of the
+  // residual tree, each in the first row that is free of its bits. Six rows
+  // then hold a square, which keeps the wider residual tree a level below
+  // the correlation trees.
+  localparam int SLOT_BITS = 4;
+
+  function automatic logic [DEVIATION_WIDTH-1:0][SLOT_BITS-1:0] slot_table();
+    logic [DEVIATION_WIDTH-1:0][SLOT_BITS-1:0]           slots;
+    logic [DEVIATION_WIDTH-1:0][RESIDUAL_TERM_WIDTH-1:0] taken;
+    int                                                  slot;
+    taken = '0;
+    for (int index = 0; index < DEVIATION_WIDTH; index++) begin
+      slot = 0;
+      while ((taken[slot] & square_mask(DEVIATION_WIDTH, index)) != '0) begin
+        slot++;
+      end
+      taken[slot] = taken[slot] | square_mask(DEVIATION_WIDTH, index);
+      slots[index] = SLOT_BITS'(slot);
+    end
+    return slots;
+  endfunction
+
+  localparam logic [DEVIATION_WIDTH-1:0][SLOT_BITS-1:0] RESIDUAL_SLOT = slot_table();
+
+  function automatic int slot_count();
+    int count;
+    count = 0;
+    for (int index = 0; index < DEVIATION_WIDTH; index++) begin
+      if (int'(RESIDUAL_SLOT[index]) >= count) begin
+        count = int'(RESIDUAL_SLOT[index]) + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  localparam int RESIDUAL_SLOTS = slot_count();
+
+  // first slot that is free of the constant, or RESIDUAL_SLOTS for a row of its own
+  function automatic int offset_slot(input logic [RESIDUAL_TERM_WIDTH-1:0] offset);
+    logic [RESIDUAL_TERM_WIDTH-1:0] taken;
+    for (int slot = 0; slot < RESIDUAL_SLOTS; slot++) begin
+      taken = '0;
+      for (int index = 0; index < DEVIATION_WIDTH; index++) begin
+        if (int'(RESIDUAL_SLOT[index]) == slot) begin
+          taken = taken | square_mask(DEVIATION_WIDTH, index);
+        end
+      end
+      if ((taken & offset) == '0) begin
+        return slot;
+      end
+    end
+    return RESIDUAL_SLOTS;
   endfunction
 
   // Baugh-Wooley row of bit index of a, times b
@@ -65,31 +131,11 @@ module che_tile_stats
     return TERM_WIDTH'(row) << index;
   endfunction
 
-  // Signed difference of two bytes, with the upper bits formed for either
-  // borrow and selected by the borrow of the lower ones. The residual
-  // operands take it after saturation, where a full borrow chain would set
-  // the depth of the stage.
-  localparam int LOWER_BITS = 6;
-
-  function automatic logic [DIFFERENCE-1:0] difference(
-    input logic [BYTE-1:0] a,
-    input logic [BYTE-1:0] b
-  );
-    logic [LOWER_BITS:0]              lower;
-    logic [DIFFERENCE-LOWER_BITS-1:0] upper_a;
-    logic [DIFFERENCE-LOWER_BITS-1:0] upper_b;
-    logic [DIFFERENCE-LOWER_BITS-1:0] upper;
-    logic [DIFFERENCE-LOWER_BITS-1:0] upper_borrowed;
-    lower = {1'b0, a[LOWER_BITS-1:0]} - {1'b0, b[LOWER_BITS-1:0]};
-    upper_a = {a[BYTE-1], a[BYTE-1:LOWER_BITS]};
-    upper_b = {b[BYTE-1], b[BYTE-1:LOWER_BITS]};
-    upper = upper_a - upper_b;
-    upper_borrowed = upper_a + ~upper_b;
-    return {lower[LOWER_BITS] ? upper_borrowed : upper, lower[LOWER_BITS-1:0]};
-  endfunction
-
   localparam logic [POWER_TERM_WIDTH-1:0] POWER_OFFSET = POWER_TERM_WIDTH'(square_offset(BYTE) + square_offset(BYTE));
-  localparam logic [TERM_WIDTH-1:0] RESIDUAL_OFFSET = square_offset(DIFFERENCE) + square_offset(DIFFERENCE);
+  localparam logic [RESIDUAL_TERM_WIDTH-1:0] RESIDUAL_OFFSET = square_offset(DEVIATION_WIDTH) + square_offset(DEVIATION_WIDTH);
+  localparam int RESIDUAL_OFFSET_SLOT = offset_slot(RESIDUAL_OFFSET);
+  localparam int RESIDUAL_ROWS = 2 * RESIDUAL_SLOTS + (RESIDUAL_OFFSET_SLOT < RESIDUAL_SLOTS ? 0 : 1);
+  localparam int POWER_HALF_ROWS = BYTE + 1;
   localparam logic [TERM_WIDTH-1:0] PRODUCT_OFFSET = TERM_WIDTH'((1 << BYTE) - (1 << (2 * BYTE - 1)));
   localparam logic [TERM_WIDTH-1:0] REAL_OFFSET = PRODUCT_OFFSET + PRODUCT_OFFSET;
   localparam logic [TERM_WIDTH-1:0] IMAGINARY_OFFSET = PRODUCT_OFFSET + PRODUCT_OFFSET - TERM_WIDTH'(1 << (BYTE - 1));
@@ -98,35 +144,62 @@ module che_tile_stats
 
   assign reset = !rst_n;
 
-  // operands, taken with the estimate as it leaves saturation
-  logic                  operand_clk;
-  logic                  operand_valid;
-  logic                  operand_sop;
-  logic                  operand_last;
-  logic [5:0]            operand_first;
-  logic [BYTE-1:0]       power_i;
-  logic [BYTE-1:0]       power_q;
-  logic [BYTE-1:0]       real_i;
-  logic [BYTE-1:0]       real_q;
-  logic [BYTE-1:0]       real_previous_i;
-  logic [BYTE-1:0]       real_previous_q;
-  logic [BYTE-1:0]       imaginary_i;
-  logic [BYTE-1:0]       imaginary_q;
-  logic [BYTE-1:0]       imaginary_previous_i;
-  logic [BYTE-1:0]       imaginary_previous_q;
-  logic [DIFFERENCE-1:0] residual_i;
-  logic [DIFFERENCE-1:0] residual_q;
-  logic                  sop;
-  logic                  last;
-  logic                  first;
-  logic [BYTE-1:0]       estimate_i;
-  logic [BYTE-1:0]       estimate_q;
-  logic [BYTE-1:0]       sample_i;
-  logic [BYTE-1:0]       sample_q;
+  // Operands, taken with the estimate as it leaves saturation. The stage
+  // holds no other logic after saturation, so the squares of I and Q are
+  // reduced here, each to a carry-save pair.
+  logic                         operand_clk;
+  logic                         operand_valid;
+  logic                         operand_sop;
+  logic                         operand_last;
+  logic [5:0]                   operand_first;
+  logic [POWER_TERM_WIDTH-1:0]  power_pair_sum [2];
+  logic [POWER_TERM_WIDTH-1:1]  power_pair_carry [2];
+  logic [BYTE-1:0]              real_i;
+  logic [BYTE-1:0]              real_q;
+  logic [BYTE-1:0]              real_previous_i;
+  logic [BYTE-1:0]              real_previous_q;
+  logic [BYTE-1:0]              imaginary_i;
+  logic [BYTE-1:0]              imaginary_q;
+  logic [BYTE-1:0]              imaginary_previous_i;
+  logic [BYTE-1:0]              imaginary_previous_q;
+  logic [DEVIATION_WIDTH-1:0]   residual_i;
+  logic [DEVIATION_WIDTH-1:0]   residual_q;
+  logic                         sop;
+  logic                         last;
+  logic                         first;
+  logic [BYTE-1:0]              estimate_i;
+  logic [BYTE-1:0]              estimate_q;
+  logic [DEVIATION_WIDTH-1:0]   deviation_i;
+  logic [DEVIATION_WIDTH-1:0]   deviation_q;
+  logic [POWER_TERM_WIDTH-1:0]  power_sum_row [2];
+  logic [POWER_TERM_WIDTH-1:1]  power_carry_row [2];
 
   assign {sop, last, first} = round_control;
   assign {estimate_i, estimate_q} = saturated_top;
-  assign {sample_i, sample_q} = round_sample_top;
+  assign {deviation_i, deviation_q} = round_deviation;
+
+  // square rows of each half, Q in half 0, with the constant in half 1
+  for (genvar half = 0; half < 2; half++) begin : power_half
+    logic [BYTE-1:0]             value;
+    logic [POWER_TERM_WIDTH-1:0] rows [POWER_HALF_ROWS];
+
+    assign value = half == 1 ? estimate_i : estimate_q;
+    assign rows[0] = half == 1 ? POWER_OFFSET : '0;
+
+    for (genvar index = 0; index < BYTE; index++) begin : byte_rows
+      assign rows[index + 1] = POWER_TERM_WIDTH'(square_row(DEVIATION_WIDTH'(value), BYTE, index));
+    end
+
+    che_csa_tree #(
+      .ROWS      (POWER_HALF_ROWS),
+      .WIDTH     (POWER_TERM_WIDTH),
+      .CARRY_LOW (1)
+    ) u_power_tree (
+      .rows  (rows),
+      .sum   (power_sum_row[half]),
+      .carry (power_carry_row[half])
+    );
+  end
 
   che_clock_gate u_operand_gate (
     .clk         (clk),
@@ -156,11 +229,18 @@ module che_tile_stats
     end
   end
 
+  always_ff @(posedge operand_clk) begin
+    for (int half = 0; half < 2; half++) begin
+      power_pair_sum[half] <= power_sum_row[half];
+      power_pair_carry[half] <= power_carry_row[half];
+    end
+    residual_i <= deviation_i;
+    residual_q <= deviation_q;
+  end
+
   // each product reads its own copy of the estimate and of the previous
   // one, so that an operand bit drives eight partial products.
   always_ff @(posedge operand_clk) begin
-    power_i <= estimate_i;
-    power_q <= estimate_q;
     real_i <= estimate_i;
     real_q <= estimate_q;
     real_previous_i <= real_i;
@@ -169,53 +249,87 @@ module che_tile_stats
     imaginary_q <= estimate_q;
     imaginary_previous_i <= imaginary_i;
     imaginary_previous_q <= imaginary_q;
-    residual_i <= difference(estimate_i, sample_i);
-    residual_q <= difference(estimate_q, sample_q);
   end
 
   // terms of one estimate
-  logic                         term_clk;
-  logic                         term_valid;
-  logic                         term_last;
-  logic [3:0]                   keep_power;
-  logic [3:0]                   keep_real;
-  logic [3:0]                   keep_imaginary;
-  logic [3:0]                   keep_residual;
-  logic [POWER_TERM_WIDTH-1:0]  power_term;
-  logic [SIGNED_TERM_WIDTH-1:0] real_term;
-  logic [SIGNED_TERM_WIDTH-1:0] imaginary_term;
-  logic [TERM_WIDTH-1:0]        residual_term;
-  logic [POWER_TERM_WIDTH-1:0]  power_rows [SQUARE_ROWS];
-  logic [TERM_WIDTH-1:0]        residual_rows [RESIDUAL_ROWS];
-  logic [TERM_WIDTH-1:0]        real_rows [PRODUCT_ROWS];
-  logic [TERM_WIDTH-1:0]        imaginary_rows [IMAGINARY_ROWS];
-  logic [POWER_TERM_WIDTH-1:0]  power_sum_row;
-  logic [POWER_TERM_WIDTH-1:0]  power_carry_row;
-  logic [TERM_WIDTH-1:0]        residual_sum_row;
-  logic [TERM_WIDTH-1:0]        residual_carry_row;
-  logic [TERM_WIDTH-1:0]        real_sum_row;
-  logic [TERM_WIDTH-1:0]        real_carry_row;
-  logic [TERM_WIDTH-1:0]        imaginary_sum_row;
-  logic [TERM_WIDTH-1:0]        imaginary_carry_row;
-  logic [TERM_WIDTH-1:0]        real_value;
-  logic [TERM_WIDTH-1:0]        imaginary_value;
-  logic [SIGNED_TERM_WIDTH-1:0] real_signed;
-  logic [SIGNED_TERM_WIDTH-1:0] imaginary_signed;
+  logic                           term_clk;
+  logic                           term_valid;
+  logic                           term_last;
+  logic [3:0]                     keep_power;
+  logic [3:0]                     keep_real;
+  logic [3:0]                     keep_imaginary;
+  logic [3:0]                     keep_residual;
+  logic [POWER_TERM_WIDTH-1:0]    power_term;
+  logic [SIGNED_TERM_WIDTH-1:0]   real_term;
+  logic [SIGNED_TERM_WIDTH-1:0]   imaginary_term;
+  logic [RESIDUAL_TERM_WIDTH-1:0] residual_term;
+  logic [TERM_WIDTH-1:0]          real_rows [PRODUCT_ROWS];
+  logic [TERM_WIDTH-1:0]          imaginary_rows [IMAGINARY_ROWS];
+  logic [TERM_WIDTH-1:0]          real_sum_row;
+  logic [TERM_WIDTH-1:0]          real_carry_row;
+  logic [TERM_WIDTH-1:0]          imaginary_sum_row;
+  logic [TERM_WIDTH-1:0]          imaginary_carry_row;
+  logic [TERM_WIDTH-1:0]          real_value;
+  logic [TERM_WIDTH-1:0]          imaginary_value;
+  logic [SIGNED_TERM_WIDTH-1:0]   real_signed;
+  logic [SIGNED_TERM_WIDTH-1:0]   imaginary_signed;
+  logic [POWER_TERM_WIDTH-1:0]    power_pairs [4];
+  logic [POWER_TERM_WIDTH-1:0]    power_sum_total;
+  logic [POWER_TERM_WIDTH-1:0]    power_carry_total;
+  logic [RESIDUAL_TERM_WIDTH-1:0] residual_rows [RESIDUAL_ROWS];
+  logic [RESIDUAL_TERM_WIDTH-1:0] residual_sum_row;
+  logic [RESIDUAL_TERM_WIDTH-1:0] residual_carry_row;
 
-  assign power_rows[0] = POWER_OFFSET;
-  assign residual_rows[0] = RESIDUAL_OFFSET;
+  // the two power pairs
+  for (genvar half = 0; half < 2; half++) begin : power_pair
+    assign power_pairs[2 * half] = power_pair_sum[half];
+    assign power_pairs[2 * half + 1] = {power_pair_carry[half], 1'b0};
+  end
+
+  che_csa_tree #(
+    .ROWS  (4),
+    .WIDTH (POWER_TERM_WIDTH)
+  ) u_power_pairs (
+    .rows  (power_pairs),
+    .sum   (power_sum_total),
+    .carry (power_carry_total)
+  );
+
+  // residual rows, I in the first RESIDUAL_SLOTS
+  for (genvar slot = 0; slot < RESIDUAL_SLOTS; slot++) begin : residual_slot
+    logic [RESIDUAL_TERM_WIDTH-1:0] row_i;
+    logic [RESIDUAL_TERM_WIDTH-1:0] row_q;
+
+    always_comb begin
+      row_i = slot == RESIDUAL_OFFSET_SLOT ? RESIDUAL_OFFSET : '0;
+      row_q = '0;
+      for (int index = 0; index < DEVIATION_WIDTH; index++) begin
+        if (int'(RESIDUAL_SLOT[index]) == slot) begin
+          row_i = row_i | square_row(residual_i, DEVIATION_WIDTH, index);
+          row_q = row_q | square_row(residual_q, DEVIATION_WIDTH, index);
+        end
+      end
+    end
+
+    assign residual_rows[slot] = row_i;
+    assign residual_rows[RESIDUAL_SLOTS + slot] = row_q;
+  end
+
+  if (RESIDUAL_OFFSET_SLOT >= RESIDUAL_SLOTS) begin : residual_offset
+    assign residual_rows[2 * RESIDUAL_SLOTS] = RESIDUAL_OFFSET;
+  end
+
+  che_csa_tree #(
+    .ROWS  (RESIDUAL_ROWS),
+    .WIDTH (RESIDUAL_TERM_WIDTH)
+  ) u_residual_tree (
+    .rows  (residual_rows),
+    .sum   (residual_sum_row),
+    .carry (residual_carry_row)
+  );
+
   assign real_rows[0] = REAL_OFFSET;
   assign imaginary_rows[0] = IMAGINARY_OFFSET;
-
-  for (genvar index = 0; index < BYTE; index++) begin : byte_rows
-    assign power_rows[2 * index + 1] = POWER_TERM_WIDTH'(square_row(DIFFERENCE'(power_i), BYTE, index));
-    assign power_rows[2 * index + 2] = POWER_TERM_WIDTH'(square_row(DIFFERENCE'(power_q), BYTE, index));
-  end
-
-  for (genvar index = 0; index < DIFFERENCE; index++) begin : difference_rows
-    assign residual_rows[2 * index + 1] = square_row(residual_i, DIFFERENCE, index);
-    assign residual_rows[2 * index + 2] = square_row(residual_q, DIFFERENCE, index);
-  end
 
   // Cr = eI * pI + eQ * pQ, and Ci = eQ * pI - eI * pQ = eQ * pI + (~eI) * pQ + pQ
   for (genvar index = 0; index < BYTE; index++) begin : product_rows
@@ -226,24 +340,6 @@ module che_tile_stats
   end
 
   assign imaginary_rows[IMAGINARY_ROWS - 1] = TERM_WIDTH'({!imaginary_previous_q[BYTE-1], imaginary_previous_q[BYTE-2:0]});
-
-  che_csa_tree #(
-    .ROWS  (SQUARE_ROWS),
-    .WIDTH (POWER_TERM_WIDTH)
-  ) u_power_tree (
-    .rows  (power_rows),
-    .sum   (power_sum_row),
-    .carry (power_carry_row)
-  );
-
-  che_csa_tree #(
-    .ROWS  (RESIDUAL_ROWS),
-    .WIDTH (TERM_WIDTH)
-  ) u_residual_tree (
-    .rows  (residual_rows),
-    .sum   (residual_sum_row),
-    .carry (residual_carry_row)
-  );
 
   che_csa_tree #(
     .ROWS  (PRODUCT_ROWS),
@@ -310,7 +406,7 @@ module che_tile_stats
   end
 
   always_ff @(posedge term_clk) begin
-    power_term <= power_sum_row + power_carry_row;
+    power_term <= power_sum_total + power_carry_total;
     real_term <= real_signed;
     imaginary_term <= imaginary_signed;
     residual_term <= residual_sum_row + residual_carry_row;

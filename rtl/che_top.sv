@@ -17,6 +17,7 @@ module che_top (
   output logic         est_valid,
   output logic         est_sop,
   output logic [7:0]   est_port,
+  output logic [9:0]   est_nsc,
   output logic [511:0] est_data,
 
   input  logic         hsel,
@@ -75,14 +76,15 @@ module che_top (
     ls_data_q <= ls_data;
   end
 
-  // stream ready once the tiles have left reset
+  // stream ready once the tiles have left reset and software has enabled it
   logic tiles_released;
+  logic stream_enable;
 
   always_ff @(posedge clk) begin
     if (!compute_rst_n) begin
       ls_ready <= 1'b0;
     end else begin
-      ls_ready <= tiles_released;
+      ls_ready <= tiles_released & stream_enable;
     end
   end
 
@@ -101,8 +103,10 @@ module che_top (
   logic       sequence_est_valid;
   logic       sequence_est_sop;
   logic [7:0] sequence_est_port;
+  logic [9:0] sequence_est_nsc;
   logic       burst_done;
   logic [7:0] burst_port;
+  logic [9:0] burst_nsc;
   logic       burst_fresh;
   logic       busy_clear;
   logic [7:0] busy_clear_port;
@@ -135,8 +139,10 @@ module che_top (
     .est_valid    (sequence_est_valid),
     .est_sop      (sequence_est_sop),
     .est_port     (sequence_est_port),
+    .est_nsc      (sequence_est_nsc),
     .burst_done   (burst_done),
     .burst_port   (burst_port),
+    .burst_nsc    (burst_nsc),
     .burst_fresh  (burst_fresh),
     .credit_valid (busy_clear),
     .credit_port  (busy_clear_port),
@@ -213,6 +219,7 @@ module che_top (
     .ack_error     (bus_ack_error),
     .ack_rdata     (bus_ack_rdata),
     .armed         (bus_armed),
+    .enable        (stream_enable),
     .weight        (weight),
     .default_set   (default_set),
     .ds_threshold  (ds_threshold),
@@ -407,6 +414,7 @@ module che_top (
   // estimate control, edges 15 and 16
   logic       est_sop_feed;
   logic [7:0] est_port_feed;
+  logic [9:0] est_nsc_feed;
   logic       port_feed_clock;
   logic       port_output_clock;
 
@@ -433,6 +441,7 @@ module che_top (
 
   always_ff @(posedge port_feed_clock) begin
     est_port_feed <= sequence_est_port;
+    est_nsc_feed <= sequence_est_nsc;
   end
 
   che_clock_gate u_port_output_gate (
@@ -445,8 +454,10 @@ module che_top (
   always_ff @(posedge port_output_clock) begin
     if (!compute_rst_n) begin
       est_port <= 8'd0;
+      est_nsc <= 10'd0;
     end else begin
       est_port <= est_port_feed;
+      est_nsc <= est_nsc_feed;
     end
   end
 
@@ -454,7 +465,7 @@ module che_top (
   logic [30:0]  sum_power;
   logic [31:0]  sum_corr_re;
   logic [31:0]  sum_corr_im;
-  logic [32:0]  sum_residual;
+  logic [34:0]  sum_residual;
   logic         stats_ready;
   logic         stats_take;
   logic         select_start;
@@ -489,6 +500,7 @@ module che_top (
     .scan_en              (scan_en),
     .burst_done           (burst_done),
     .burst_port           (burst_port),
+    .burst_nsc            (burst_nsc),
     .burst_fresh          (burst_fresh),
     .sum_power            (sum_power),
     .sum_corr_re          (sum_corr_re),

@@ -91,7 +91,9 @@ package che_bench_pkg;
     DATA_EXTREME,
     DATA_CONSTANT,
     DATA_ROTATE,
-    DATA_ODD
+    DATA_ODD,
+    DATA_FLAT,
+    DATA_ALTERNATE
   } data_kind_t;
 
   class che_plan;
@@ -191,6 +193,12 @@ package che_bench_pkg;
               else part[c] = (step >= 2) ? 16'h7fff : 16'h8000;
             end
             DATA_ODD: part[c] = rng.word() | 16'h0001;
+            DATA_FLAT: begin
+              // one level a sweep and white noise
+              if (b % n == 0) level[lane][c] = rng.range(-plan.amplitude, plan.amplitude);
+              part[c] = clip(level[lane][c] + rng.range(-plan.noise, plan.noise));
+            end
+            DATA_ALTERNATE: part[c] = ((b % n) % 2 == c) ? 16'h7fff : 16'h8000;
             default: part[c] = 16'h0;
           endcase
         end

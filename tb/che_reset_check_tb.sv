@@ -12,6 +12,7 @@ module che_reset_check_tb;
   logic est_valid;
   logic est_sop;
   logic [7:0] est_port;
+  logic [9:0] est_nsc;
   logic [511:0] est_data;
   logic [31:0] hrdata;
   logic hreadyout;
@@ -37,6 +38,7 @@ module che_reset_check_tb;
     .est_valid       (est_valid),
     .est_sop         (est_sop),
     .est_port        (est_port),
+    .est_nsc         (est_nsc),
     .est_data        (est_data),
     .hsel            (1'b0),
     .haddr           (16'd0),
@@ -79,9 +81,9 @@ module che_reset_check_tb;
       failures++;
       $display("[%0t] FAIL %s: control outputs %b", $time, phase, control);
     end
-    if (phase == "idle" && $isunknown({ls_credit_port, est_port, scan_out})) begin
+    if (phase == "idle" && $isunknown({ls_credit_port, est_port, est_nsc, scan_out})) begin
       failures++;
-      $display("[%0t] FAIL %s: port outputs %h %h, scan outputs %h", $time, phase, ls_credit_port, est_port, scan_out);
+      $display("[%0t] FAIL %s: port outputs %h %h %h, scan outputs %h", $time, phase, ls_credit_port, est_port, est_nsc, scan_out);
     end
   endtask
 
@@ -103,9 +105,10 @@ module che_reset_check_tb;
       @(negedge clk);
       check_known("idle");
     end
-    if (ls_ready !== 1'b1) begin
+    // CONTROL.enable is still 0, so the stream must not be offered yet
+    if (ls_ready !== 1'b0) begin
       failures++;
-      $display("[%0t] FAIL ls_ready is %b 64 cycles after reset", $time, ls_ready);
+      $display("[%0t] FAIL ls_ready is %b 64 cycles after reset with CONTROL.enable at 0", $time, ls_ready);
     end
     $display("%0d samples of the control outputs checked", checked);
     if (failures == 0) begin

@@ -52,6 +52,9 @@ module che_tile_taps_tb;
     logic [31:0] y [$];
     logic [31:0] sums [BUILDS][4];
     int gap;
+
+    // subcarrier of the impulse in every sweep, or -1
+    int impulse;
   endclass
 
   class beat_item;
@@ -73,6 +76,8 @@ module che_tile_taps_tb;
   longint stats_checked;
   longint ties;
   longint saturations;
+  longint four_tap_checks;
+  longint four_tap_failures;
 
   tile_burst bursts [$];
   tile_burst current;
@@ -102,6 +107,7 @@ module che_tile_taps_tb;
     che_sums sums;
     logic [31:0] estimate;
     int n;
+    int k;
     n = b.nsc;
     b.y.delete();
     for (int i = 0; i < BUILDS; i++) begin
@@ -113,13 +119,16 @@ module che_tile_taps_tb;
         foreach (y[k]) b.y.push_back(y[k]);
       end
       sums = new();
-      for (int beat = 0; beat < 4 * n; beat++)
-        sums.add(expected(b, i, beat), (beat % n > 0) ? expected(b, i, beat - 1) : 32'h0, b.x[beat], beat % n == 0);
+      for (int beat = 0; beat < 4 * n; beat++) begin
+        k = beat % n;
+        sums.add(expected(b, i, beat), (k > 0) ? expected(b, i, beat - 1) : 32'h0, k == 0);
+        sums.add_residual(b.x[beat - k + lower_neighbour(k)], b.x[beat], b.x[beat - k + upper_neighbour(k, n)]);
+      end
       b.sums[i][0] = sums.p[31:0];
       b.sums[i][1] = sums.cr[31:0];
       b.sums[i][2] = sums.ci[31:0];
       b.sums[i][3] = sums.r[31:0];
-      if (sums.p >= (longint'(1) << 27) || sums.r >= (longint'(1) << 29) || sums.cr >= (longint'(1) << 27) ||
+      if (sums.p >= (longint'(1) << 27) || sums.r >= (longint'(1) << 31) || sums.cr >= (longint'(1) << 27) ||
           sums.cr < -(longint'(1) << 27) || sums.ci >= (longint'(1) << 27) || sums.ci < -(longint'(1) << 27))
         fail("bench: single-lane sums beyond their stated widths");
     end
@@ -165,6 +174,7 @@ module che_tile_taps_tb;
     b = new();
     b.nsc = nsc;
     b.gap = gap;
+    b.impulse = -1;
     p = new(0, nsc, kind);
     p.constant = constant;
     p.amplitude = rng.range(1000, 32000);
@@ -177,6 +187,72 @@ module che_tile_taps_tb;
     return b;
   endfunction
 
+  // the four-tap windows as the interface states them: x[0] to x[3] at the lower edge, with variant 1 for k = 1,
+  // x[k-2] to x[k+1] in the middle and x[n-4] to x[n-1] for k = n-1
+  function automatic void four_tap_window(int k, int n, output int start, output int variant);
+    if (k == 0) begin
+      start = 0;
+      variant = 0;
+    end else if (k == 1) begin
+      start = 0;
+      variant = 1;
+    end else if (k == n - 1) begin
+      start = n - 4;
+      variant = 3;
+    end else begin
+      start = k - 2;
+      variant = 2;
+    end
+  endfunction
+
+  // a tap that names its variant and its place, 100 v + 10 t + 7
+  function automatic int marked_tap(int v, int t);
+    return 100 * v + 10 * t + 7;
+  endfunction
+
+  // 8192 at subcarrier m of every sweep, so that an estimate is eight times the tap that met it
+  function automatic tile_burst impulse_burst(int nsc, int m);
+    tile_burst b;
+    b = new();
+    b.nsc = nsc;
+    b.gap = 2;
+    b.impulse = m;
+    for (int beat = 0; beat < 4 * nsc; beat++) b.x.push_back((beat % nsc == m) ? {16'sd8192, -16'sd8192} : 32'h0);
+    for (int i = 0; i < BUILDS; i++)
+      for (int v = 0; v < 5; v++) begin
+        b.words[i][v] = '0;
+        for (int t = 0; t < 3 + i; t++) b.words[i][v][12 * t +: 12] = 12'(marked_tap(v, t));
+      end
+    prepare(b);
+    return b;
+  endfunction
+
+  function automatic void check_four_taps(beat_item item, logic [31:0] seen);
+    int n;
+    int k;
+    int start;
+    int variant;
+    int tap;
+    logic [31:0] want;
+    n = item.burst.nsc;
+    k = item.beat % n;
+    four_tap_window(k, n, start, variant);
+    if (variant_of(k, n, 4) != variant || window_start(k, n, 4) != start)
+      fail($sformatf("bench: the model's four-tap window at k %0d is not the stated one", k));
+    tap = item.burst.impulse - start;
+    want = 32'h0;
+    if (tap >= 0 && tap < 4) begin
+      want[31:16] = 16'(8 * marked_tap(variant, tap));
+      want[15:0] = 16'(-8 * marked_tap(variant, tap));
+    end
+    four_tap_checks++;
+    if (seen !== want) begin
+      four_tap_failures++;
+      fail($sformatf("4 taps, nsc %0d, impulse at %0d, k %0d: est_data %h, expected %h from variant %0d, window x[%0d] to x[%0d]",
+                     n, item.burst.impulse, k, seen, want, variant, start, start + 3));
+    end
+  endfunction
+
   // stimulus and checks, on the falling edge
 
   function automatic void check_outputs();
@@ -186,6 +262,7 @@ module che_tile_taps_tb;
     for (int i = 0; i < BUILDS; i++) if (scan_out[i] !== 4'h0) fail($sformatf("scan_out of the %0d-tap tile not zero", 3 + i));
     while (est_queue.size() > 0 && est_queue[0].due <= cycle) begin
       item = est_queue.pop_front();
+      if (item.burst.impulse >= 0) check_four_taps(item, est_data[1]);
       for (int i = 0; i < BUILDS; i++) begin
         if (est_data[i] !== expected(item.burst, i, item.beat))
           fail($sformatf("%0d taps, nsc %0d, beat %0d (k %0d): est_data %h, expected %h", 3 + i, item.burst.nsc,
@@ -302,6 +379,8 @@ module che_tile_taps_tb;
     stats_checked = 0;
     ties = 0;
     saturations = 0;
+    four_tap_checks = 0;
+    four_tap_failures = 0;
     sent = 0;
     idle_left = 0;
     running = 0;
@@ -314,6 +393,10 @@ module che_tile_taps_tb;
     lane_data = '0;
     foreach (lane_variant[i]) lane_variant[i] = 3'd0;
     foreach (coef_data[i]) coef_data[i] = '0;
+
+    // an impulse at each subcarrier of the edges and the middle
+    for (int m = 0; m < 12; m++) bursts.push_back(impulse_burst(12, m));
+    bursts.push_back(impulse_burst(40, 20));
 
     // minimum bursts alone and back to back, then mixed lengths, sets and gaps
     for (int j = 0; j < 6; j++) bursts.push_back(make_burst(12, kinds[j % 4], sets[j % 7], (j < 3) ? 20 : 0));
@@ -346,6 +429,9 @@ module che_tile_taps_tb;
     repeat (8) @(negedge clk);
     $display("[%0t] %0d estimate beats and %0d statistics blocks checked at 3, 4 and 5 taps, %0d saturated, %0d ties",
              $realtime, beats_checked, stats_checked, saturations, ties);
+    $display("[%0t] %0d four-tap estimates checked against the stated windows, %0d wrong", $realtime, four_tap_checks,
+             four_tap_failures);
+    if (four_tap_checks != 12 * 48 + 160) fail("bench: not every impulse estimate was checked");
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

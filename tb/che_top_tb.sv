@@ -21,6 +21,7 @@ module che_top_tb;
   logic est_valid;
   logic est_sop;
   logic [7:0] est_port;
+  logic [9:0] est_nsc;
   logic [511:0] est_data;
   logic hsel;
   logic [15:0] haddr;
@@ -59,6 +60,7 @@ module che_top_tb;
     .est_valid       (est_valid),
     .est_sop         (est_sop),
     .est_port        (est_port),
+    .est_nsc         (est_nsc),
     .est_data        (est_data),
     .hsel            (hsel),
     .haddr           (haddr),
@@ -77,6 +79,12 @@ module che_top_tb;
     .scan_out        (scan_out)
   );
 
+  localparam logic [15:0] ADDRESS_ID = 16'h0000;
+  localparam logic [15:0] ADDRESS_WEIGHT = 16'h0004;
+  localparam logic [15:0] ADDRESS_DEFAULT = 16'h0008;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h000c;
+  localparam logic [15:0] ADDRESS_CONTROL = 16'h0010;
+
   // run settings
   string test;
   longint unsigned seed;
@@ -85,6 +93,9 @@ module che_top_tb;
   real hclk_phase;
   bit nominal_clocks;
   real limit_ns;
+
+  // cycles after rst_n is released before the registers are written
+  localparam int RELEASE_CYCLES = 8;
 
   che_model model;
   che_random rng;
@@ -127,6 +138,8 @@ module che_top_tb;
   bit port_locked [256];
   bit junk_idle;
   bit junk_offer;
+  bit offer_bursts;
+  int offer_left;
   bit stream_blocked;
   longint beats_sent;
   longint activity;
@@ -138,9 +151,16 @@ module che_top_tb;
   longint ready_rise;
   bit ready_after_release;
 
+  // the write that sets CONTROL.enable: clk edge of its address phase and of its OKAY
+  longint enable_taken;
+  longint enable_okay;
+  bit enable_okay_pending;
+
   // output monitor
   bit est_port_known;
   logic [7:0] est_port_last;
+  bit est_nsc_known;
+  logic [9:0] est_nsc_last;
   bit est_data_known;
   logic [511:0] est_data_last;
   bit credit_port_known;
@@ -154,6 +174,14 @@ module che_top_tb;
   longint est_trace [$];
   longint beats_in_doubt;
   longint beats_in_doubt_new;
+
+  // receiver, which places beats by est_sop and est_nsc alone
+  bit receiver_open;
+  che_burst receiver_burst;
+  int receiver_nsc;
+  int receiver_count;
+  longint receiver_whole;
+  longint receiver_cut;
 
   function automatic void drive_idle_stream();
     ls_valid = 1'b0;
@@ -187,7 +215,19 @@ module che_top_tb;
         current = null;
       end
       drive_idle_stream();
-      if (junk_offer) begin
+      if (offer_bursts) begin
+        // whole bursts of random ports, which must all be ignored
+        ls_valid = 1'b1;
+        ls_sop = (offer_left == 0);
+        if (offer_left == 0) begin
+          ls_nsc = stream_rng.range(12, 40);
+          ls_port = stream_rng.range(0, 255);
+          ls_init = stream_rng.chance(20);
+          offer_left = 4 * int'(ls_nsc);
+        end
+        ls_data = stream_rng.beat();
+        offer_left--;
+      end else if (junk_offer) begin
         ls_valid = 1'b1;
         ls_sop = stream_rng.chance(50);
         ls_port = stream_rng.word();
@@ -201,6 +241,7 @@ module che_top_tb;
       stream_blocked = 0;
       idle_left = 0;
     end
+    offer_left = 0;
 
     // null tests stay out of conditions with integer tests, which Verilator 5.046 folds wrongly
     if (current == null) begin
@@ -285,6 +326,42 @@ module che_top_tb;
     model.estimate_checked(item, (agree.size() > 0) ? seen : value[0], agree, cycle);
   endfunction
 
+  // a burst whose beats number fewer than 4 * est_nsc before the next est_sop or a reset was cut
+  function automatic void receiver_close(string reason);
+    bit whole;
+    bit expected;
+    if (!receiver_open) return;
+    receiver_open = 0;
+    whole = (receiver_count == 4 * receiver_nsc);
+    if (receiver_count > 4 * receiver_nsc)
+      fail($sformatf("%0d estimate beats of port %0d before %s, more than 4 * est_nsc (%0d)", receiver_count,
+                     receiver_burst.port, reason, receiver_nsc));
+    if (whole) receiver_whole++;
+    else receiver_cut++;
+    receiver_burst.received = whole ? 1 : 2;
+    expected = receiver_burst.complete && !receiver_burst.abandoned;
+    if (!receiver_burst.in_doubt && whole != expected)
+      fail($sformatf("receiver took the burst of port %0d (nsc %0d) as %s from %0d beats before %s, est_nsc %0d",
+                     receiver_burst.port, receiver_burst.nsc, whole ? "whole" : "cut", receiver_count, reason,
+                     receiver_nsc));
+  endfunction
+
+  function automatic void receive(che_est_item item);
+    if (est_sop === 1'b1) begin
+      receiver_close("the next est_sop");
+      receiver_open = 1;
+      receiver_burst = item.burst;
+      receiver_nsc = int'(est_nsc);
+      receiver_count = 0;
+    end else if (!receiver_open) begin
+      fail($sformatf("estimate beat of port %0d with no est_sop before it", item.burst.port));
+      return;
+    end else if (item.burst != receiver_burst) begin
+      fail($sformatf("estimate beat of port %0d inside the burst of port %0d", item.burst.port, receiver_burst.port));
+    end
+    receiver_count++;
+  endfunction
+
   function automatic void check_estimates(bit lenient, bit held);
     che_est_item item;
     longint e;
@@ -309,12 +386,18 @@ module che_top_tb;
           fail($sformatf("est_sop %b on port %0d beat %0d", est_sop, item.burst.port, item.beat));
         if (est_port !== item.burst.port[7:0])
           fail($sformatf("est_port %h, expected %h (beat %0d)", est_port, item.burst.port, item.beat));
+        if (est_nsc !== item.burst.nsc[9:0])
+          fail($sformatf("est_nsc %0d, expected %0d (port %0d beat %0d)", est_nsc, item.burst.nsc, item.burst.port,
+                         item.beat));
+        receive(item);
         settle_item(item, est_data, 1);
       end else begin
         fail($sformatf("estimate of port %h that no accepted beat explains", est_port));
       end
       est_port_known = 1;
       est_port_last = est_port;
+      est_nsc_known = 1;
+      est_nsc_last = est_nsc;
       est_data_known = 1;
       est_data_last = est_data;
     end else if (est_valid !== 1'b0) begin
@@ -329,6 +412,7 @@ module che_top_tb;
       if (!lenient) begin
         if (est_sop !== 1'b0) fail("est_sop high without est_valid");
         if (est_port_known && est_port !== est_port_last) fail("est_port changed without est_valid");
+        if (est_nsc_known && est_nsc !== est_nsc_last) fail("est_nsc changed without est_valid");
         if (est_data_known && est_data !== est_data_last) fail("est_data changed without est_valid");
       end
     end
@@ -378,8 +462,11 @@ module che_top_tb;
 
     if (held) begin
       if (e == reset_edge + 2) begin
+        receiver_close("the compute reset");
         est_port_known = 1;
         est_port_last = 8'h00;
+        est_nsc_known = 1;
+        est_nsc_last = 10'h000;
         est_data_known = 0;
         credit_port_known = !$isunknown(ls_credit_port);
         credit_port_last = ls_credit_port;
@@ -387,12 +474,15 @@ module che_top_tb;
       if (release_edge < 0 || e < release_edge) begin
         if (ls_ready !== 1'b0) fail("ls_ready not low while rst_n is asserted");
       end else if (ls_ready === 1'b1) begin
+        if (enable_taken < 0) fail("ls_ready high while CONTROL.enable is 0");
         ready_after_release = 1;
         ready_rise = e;
       end else if (ls_ready !== 1'b0) begin
         fail("ls_ready unknown after reset");
-      end else if (e >= release_edge + 5) begin
-        fail("ls_ready still low 6 cycles after rst_n was released");
+      end else if (enable_okay >= 0 && e >= enable_okay + 3) begin
+        fail($sformatf("ls_ready still low 3 cycles after the OKAY of the write that set CONTROL.enable (edge %0d)",
+                       enable_okay));
+        enable_okay = -1;
       end
     end else if (!lenient && ls_ready !== 1'b1) begin
       fail("ls_ready fell outside a compute reset");
@@ -423,6 +513,9 @@ module che_top_tb;
         reset_edge = cycle + 1;
         release_edge = -1;
         ready_after_release = 0;
+        enable_taken = -1;
+        enable_okay = -1;
+        enable_okay_pending = 0;
         stream_blocked = 1;
         sop_cycles.delete();
         model.compute_reset(reset_edge);
@@ -519,6 +612,12 @@ module che_top_tb;
     t.busy_mark = activity;
     if (t.write && t.expect_error < 0)
       t.model_response = (model.ahb_write_start(t.address, t.size, t.data, t.start) == AHB_ERROR) ? 1 : 0;
+    if (sets_enable(t) && enable_taken < 0) enable_taken = cycle;
+  endfunction
+
+  function automatic bit sets_enable(che_transfer t);
+    if (!t.write || t.address != ADDRESS_CONTROL || !t.data[0]) return 0;
+    return (t.expect_error < 0) ? t.model_response == 0 : t.expect_error == 0;
   endfunction
 
   function automatic void end_transfer(che_transfer t, logic response, logic [31:0] data);
@@ -540,6 +639,7 @@ module che_top_tb;
       if (response !== expected_error)
         fail($sformatf("write %h to %h: hresp %b, expected %b", t.data, t.address, response, expected_error));
       else if (t.model_response == 0) model.ahb_write_end(t.done);
+      if (sets_enable(t) && response === 1'b0 && enable_okay < 0) enable_okay_pending = 1;
       return;
     end
     // an access that meets a compute reset may end either way, and an OKAY read is still checked
@@ -674,6 +774,14 @@ module che_top_tb;
     if (model != null) ahb_step();
   end
 
+  // the master takes the OKAY at the next rising edge of hclk
+  always @(posedge hclk) begin
+    if (enable_okay_pending) begin
+      enable_okay = cycle;
+      enable_okay_pending = 0;
+    end
+  end
+
   // transfers, whole rows and sets
 
   // transfers are made here because Verilator 5.046 passes a call among new's arguments as zero
@@ -790,6 +898,20 @@ module che_top_tb;
     run_transfers(list);
   endtask
 
+  // a row as the block returns it
+  task automatic read_fields(int port, output che_fields_t fields);
+    che_transfer list [$];
+    che_transfer t;
+    logic [127:0] row;
+    for (int q = 0; q < 4; q++) begin
+      t = read_of(row_address(port, q));
+      list.push_back(t);
+    end
+    run_transfers(list);
+    foreach (list[q]) row[32 * q +: 32] = list[q].rdata;
+    fields = unpack_row(row);
+  endtask
+
   function automatic logic [127:0] random_row(int set);
     che_fields_t f;
     f.set = set;
@@ -900,13 +1022,37 @@ module che_top_tb;
     reset_edge = 1;
     release_edge = -1;
     ready_after_release = 0;
+    enable_taken = -1;
+    enable_okay = -1;
+    enable_okay_pending = 0;
     stream_blocked = 1;
     hreset_request = 6;
     reset_probe = -1;
     repeat (12) @(posedge clk);
     release_compute_reset();
-    wait_ready();
+    wait_cycles(RELEASE_CYCLES);
     while (hreset_request > 0 || hresetn !== 1'b1) @(negedge hclk);
+  endtask
+
+  // the stream waits for software after every compute reset
+  task automatic enable_stream();
+    write_word(ADDRESS_CONTROL, 32'h1);
+    wait_ready();
+  endtask
+
+  // a compute reset between two tests of one run, so that each starts from reset values
+  task automatic restart();
+    wait_drained();
+    while (ahb_busy()) @(negedge hclk);
+    junk_idle = 0;
+    junk_offer = 0;
+    junk_ahb = 0;
+    offer_bursts = 0;
+    wait_cycles(4);
+    assert_compute_reset();
+    wait_cycles(8);
+    release_compute_reset();
+    wait_cycles(RELEASE_CYCLES);
   endtask
 
   task automatic end_run();
@@ -914,6 +1060,7 @@ module che_top_tb;
     while (ahb_busy()) @(negedge hclk);
     check_status();
     wait_cycles(8);
+    receiver_close("the end of the run");
     if (latency_max >= 0) $display("FIGURE latency_cycles %0d", latency_max);
     if (credits_seen > 0) $display("FIGURE credit_cycles %0d", credit_delay_max);
     info($sformatf("sets used: %s", model.sets_used()));
@@ -923,6 +1070,7 @@ module che_top_tb;
     info($sformatf("%0d bursts accepted, %0d completed, %0d estimate beats, %0d credits, %0d errors flagged, %0d ahb transfers",
                    model.accepted_bursts, model.completed_bursts, est_beats, credits_seen, model.error_events,
                    transfers_done));
+    info($sformatf("receiver: %0d bursts whole, %0d cut", receiver_whole, receiver_cut));
     if (latency_min != latency_max && latency_max >= 0)
       fail($sformatf("latency from %0d to %0d cycles", latency_min, latency_max));
     if (failures == 0 && model.errors == 0) begin
@@ -935,11 +1083,6 @@ module che_top_tb;
   endtask
 
   // tests
-
-  localparam logic [15:0] ADDRESS_ID = 16'h0000;
-  localparam logic [15:0] ADDRESS_WEIGHT = 16'h0004;
-  localparam logic [15:0] ADDRESS_DEFAULT = 16'h0008;
-  localparam logic [15:0] ADDRESS_STATUS = 16'h000c;
 
   function automatic logic [15:0] ds_address(int i);
     return 16'h0040 + 16'(4 * i);
@@ -1018,6 +1161,7 @@ module che_top_tb;
     load_set(7, SET_SHARP);
     load_set(14, SET_SMOOTH);
     load_set(15, SET_SHARP);
+    enable_stream();
     trace_on = 1;
     for (int round = 0; round < 4; round++) begin
       for (int i = 0; i < 8; i++) begin
@@ -1059,6 +1203,7 @@ module che_top_tb;
     load_set(7, SET_SMOOTH);
     load_set(14, SET_SHARP);
     load_set(15, SET_SMOOTH);
+    enable_stream();
     for (int round = 0; round < 2; round++)
       for (int port = 10; port <= 12; port++) send(plan(port, 12 + 10 * (port - 10) + round));
     wait_drained();
@@ -1099,27 +1244,32 @@ module che_top_tb;
     t = read_of(row_address(10, 0));
     t.expect_error = 1;
     list.push_back(t);
+    t = write_of(ADDRESS_CONTROL, 32'h1);
+    t.expect_error = 1;
+    list.push_back(t);
     run_transfers(list);
     wait_cycles(4);
 
+    // registers are back at their reset values and the staged words are gone; ls_ready waits for enable
     p = plan(11, 40, DATA_FULL);
     send(p);
     release_compute_reset();
-    wait_ready();
+    wait_cycles(RELEASE_CYCLES);
+    check_word(ADDRESS_WEIGHT);
+    check_word(ADDRESS_DEFAULT);
+    check_word(snr_address(6));
+    check_word(ds_address(14));
+    check_word(ADDRESS_CONTROL);
+    check_status();
+    write_word(row_address(200, 3), rng.word());
+    wait_cycles(20);
+    enable_stream();
     wait_started(p, 1);
     if (p.first_cycle != ready_rise + 1)
       fail($sformatf("bench: first burst after reset at edge %0d, ls_ready rose after edge %0d", p.first_cycle, ready_rise));
     if (cut.finished && cut.last_cycle >= 0) fail("bench: the burst that the reset should cut was sent whole");
     junk_offer = 0;
     wait_drained();
-
-    // registers are back at their reset values and the staged words are gone
-    check_word(ADDRESS_WEIGHT);
-    check_word(ADDRESS_DEFAULT);
-    check_word(snr_address(6));
-    check_word(ds_address(14));
-    check_status();
-    write_word(row_address(200, 3), rng.word());
     read_row(11);
 
     // every port lost its history, so the default set is back for them
@@ -1206,6 +1356,7 @@ module che_top_tb;
     load_word(1, 90, old_value);
     row_before = random_row(7);
     write_row(150, row_before);
+    enable_stream();
     pool = '{30, 31, 32, 33};
     start_feeder(pool, 12, 80);
     wait_cycles(100);
@@ -1294,6 +1445,8 @@ module che_top_tb;
     check_word(ADDRESS_ID);
     write_word(ADDRESS_STATUS, 32'hffff_ffff);
     check_status();
+    write_word(ADDRESS_CONTROL, 32'hffff_fffe);
+    check_word(ADDRESS_CONTROL);
     list.delete();
     for (int size = 0; size < 8; size++) begin
       if (size == 2) continue;
@@ -1302,7 +1455,7 @@ module che_top_tb;
       t = read_of(ADDRESS_ID, size[2:0]);
       list.push_back(t);
     end
-    unmapped = '{16'h0002, 16'h0006, 16'h4001, 16'h8003, 16'h0010, 16'h003c, 16'h007c, 16'h009c, 16'h3ffc,
+    unmapped = '{16'h0002, 16'h0006, 16'h4001, 16'h8003, 16'h0014, 16'h003c, 16'h007c, 16'h009c, 16'h3ffc,
                  16'h5400, 16'h5ffc, 16'h6000, 16'h7ffc, 16'h9000, 16'hfffc};
     foreach (unmapped[i]) begin
       t = (i % 2) ? write_of(unmapped[i], rng.word()) : read_of(unmapped[i]);
@@ -1314,6 +1467,13 @@ module che_top_tb;
     load_set(1, SET_SMOOTH);
     load_set(7, SET_SMOOTH);
     write_row(30, random_row(1));
+
+    // enable is set by a one and cleared by nothing but a compute reset
+    write_word(ADDRESS_CONTROL, 32'hffff_ffff);
+    wait_ready();
+    check_word(ADDRESS_CONTROL);
+    write_word(ADDRESS_CONTROL, 32'h0);
+    check_word(ADDRESS_CONTROL);
     pool = '{20, 21, 22, 23, 24, 25, 30};
     junk_ahb = 1;
     start_feeder(pool, 24, 120);
@@ -1416,6 +1576,7 @@ module che_top_tb;
     kinds = '{DATA_FULL, DATA_EXTREME, DATA_ODD, DATA_CHANNEL};
     load_set(0, SET_RANDOM);
     load_set(7, SET_RANDOM);
+    enable_stream();
     for (int i = 0; i < 24; i++) begin
       p = plan(40 + i % 3, (i % 5 == 4) ? 12 + i % 3 : 12, kinds[i % 4], 24 + i % 7);
       p.init = (i % 7 == 5);
@@ -1439,6 +1600,7 @@ module che_top_tb;
     load_set(20, SET_LOW);
     load_set(21, SET_IDENTITY);
     load_set(7, SET_HALF);
+    enable_stream();
 
     // every estimate at -32768 against inputs at 32767, for the largest P, Cr and R
     write_word(ADDRESS_DEFAULT, 32'd20);
@@ -1456,9 +1618,14 @@ module che_top_tb;
     // odd inputs at half gain give a tie in every sum, averaged onto the full-scale row
     p = plan(50, 816, DATA_ODD);
     send(p);
+
+    // full scale of opposite signs on neighbouring subcarriers, for the largest R
+    p = plan(52, 816, DATA_ALTERNATE);
+    send(p);
     wait_drained();
     read_row(50);
     read_row(51);
+    read_row(52);
   endtask
 
   // ports without history, ls_init and the default set
@@ -1471,6 +1638,7 @@ module che_top_tb;
     load_set(7, SET_SHARP);
     load_set(12, SET_RANDOM);
     load_set(33, SET_SMOOTH);
+    enable_stream();
     send(plan(60, 20));
     send(plan(60, 24));
     p = plan(60, 16);
@@ -1507,6 +1675,7 @@ module che_top_tb;
     che_plan p;
     load_set(0, SET_SMOOTH);
     load_set(7, SET_SHARP);
+    enable_stream();
     junk_idle = 1;
 
     // beats without a header are dropped without a flag
@@ -1617,6 +1786,7 @@ module che_top_tb;
     write_word(ADDRESS_DEFAULT, 32'd2);
     load_set(2, SET_SMOOTH);
     load_set(7, SET_SHARP);
+    enable_stream();
 
     // each port sent twice more before its credit, so that its flag must outlast a rejection
     for (int port = 0; port < PORTS; port++) begin
@@ -1642,12 +1812,14 @@ module che_top_tb;
     assert_compute_reset();
     wait_cycles(8);
     release_compute_reset();
-    wait_ready();
+    wait_cycles(RELEASE_CYCLES);
     for (int i = 0; i < 15; i++) check_word(ds_address(i));
     for (int j = 0; j < 7; j++) check_word(snr_address(j));
     check_word(ADDRESS_WEIGHT);
     check_word(ADDRESS_DEFAULT);
+    check_word(ADDRESS_CONTROL);
     write_word(ADDRESS_DEFAULT, 32'd2);
+    enable_stream();
 
     // every port takes the default set again. The row two ports ahead is read at the start of each
     // burst, so that the update of the burst before is written while the bus holds that row's address
@@ -1709,6 +1881,7 @@ module che_top_tb;
     for (int i = 0; i < 8; i++) pool.push_back(rng.range(0, 255));
     junk_idle = rng.chance(50);
     junk_ahb = rng.chance(50);
+    enable_stream();
     last_port = -1;
     for (chunk = 0; chunk < 3; chunk++) begin
       for (int i = 0; i < 10; i++) begin
@@ -1765,21 +1938,297 @@ module che_top_tb;
     foreach (pool[i]) read_known_row(pool[i]);
   endtask
 
+  // ls_ready before and after CONTROL.enable, and again after a compute reset in mid-traffic
+
+  task automatic test_ready_enable();
+    che_plan p;
+    che_plan first;
+    longint offered;
+    longint beats_before;
+    longint credits_before;
+
+    // bursts offered before enable are ignored, and a write of 0 does not set it
+    beats_before = est_beats;
+    credits_before = credits_seen;
+    offer_bursts = 1;
+    wait_cycles(600);
+    check_word(ADDRESS_CONTROL);
+    write_word(ADDRESS_CONTROL, 32'hffff_fffe);
+    wait_cycles(100);
+    check_word(ADDRESS_CONTROL);
+    check_status();
+    write_word(ADDRESS_WEIGHT, 32'd2);
+    write_word(ADDRESS_DEFAULT, 32'd4);
+    for (int i = 0; i < 15; i++) write_word(ds_address(i), 32'd1);
+    for (int j = 0; j < 7; j++) write_word(snr_address(j), 32'hffff);
+    load_set(0, SET_SMOOTH);
+    load_set(4, SET_SHARP);
+    load_set(7, SET_SMOOTH);
+    wait_cycles(200);
+    offered = cycle - release_edge;
+    if (est_beats != beats_before || credits_seen != credits_before)
+      fail($sformatf("%0d estimate beats and %0d credits before CONTROL.enable", est_beats - beats_before,
+                     credits_seen - credits_before));
+    check_status();
+
+    // a burst waiting for ls_ready goes in its first cycle
+    first = plan(120, 24);
+    send(first);
+    for (int i = 1; i < 4; i++) send(plan(120 + i, 12 + 8 * i));
+    enable_stream();
+    wait_started(first, 1);
+    if (first.first_cycle != ready_rise + 1)
+      fail($sformatf("bench: first burst at edge %0d, ls_ready rose after edge %0d", first.first_cycle, ready_rise));
+    info($sformatf("ls_ready rose after edge %0d, %0d cycles of offered bursts after rst_n; OKAY of enable at edge %0d",
+                   ready_rise, offered, enable_okay));
+    wait_drained();
+    check_word(ADDRESS_CONTROL);
+
+    // a compute reset in mid-traffic
+    for (int i = 0; i < 6; i++) send(plan(120 + i % 4, 12 + 9 * i));
+    p = plan(124, 200);
+    send(p);
+    wait_started(p, 60);
+    assert_compute_reset();
+    wait_cycles(8);
+    release_compute_reset();
+    wait_cycles(RELEASE_CYCLES);
+    wait_cycles(400);
+    check_word(ADDRESS_CONTROL);
+    check_word(ADDRESS_WEIGHT);
+    check_word(ADDRESS_DEFAULT);
+    for (int i = 0; i < 15; i++) check_word(ds_address(i));
+    for (int j = 0; j < 7; j++) check_word(snr_address(j));
+    check_status();
+    wait_cycles(100);
+
+    // loaded again, the waiting bursts go
+    first = plan(124, 30);
+    send(first);
+    for (int i = 0; i < 4; i++) send(plan(120 + i, 14 + 5 * i));
+    write_word(ADDRESS_WEIGHT, 32'd5);
+    write_word(ADDRESS_DEFAULT, 32'd7);
+    enable_stream();
+    wait_started(first, 1);
+    if (first.first_cycle != ready_rise + 1)
+      fail($sformatf("bench: first burst at edge %0d, ls_ready rose after edge %0d", first.first_cycle, ready_rise));
+    offer_bursts = 0;
+    wait_drained();
+    for (int port = 120; port <= 124; port++) read_row(port);
+  endtask
+
+  // the set chosen through a filter that passes the noise, at high SNR and then at SNR 1
+
+  function automatic logic [63:0] centre_word(int v);
+    logic [63:0] word;
+    word = '0;
+    word[12 * v +: 12] = 12'd1023;
+    return word;
+  endfunction
+
+  task automatic send_whole(che_plan p);
+    send(p);
+    wait_finished(p);
+    wait_credit(p.port);
+  endtask
+
+  task automatic test_snr_select();
+    localparam int PORT = 100;
+    che_fields_t row;
+    che_plan p;
+    bit low;
+    for (int set = 0; set < 8; set++)
+      for (int v = 0; v < VARIANTS; v++) load_word(v, set, centre_word(v));
+
+    // SNR boundaries at q = 3 * 2^j, SNR_THRESHOLD = 256 * (2/3) * q
+    for (int j = 0; j < 7; j++) write_word(snr_address(j), 32'(512 << j));
+    write_word(ADDRESS_WEIGHT, 32'd1);
+    write_word(ADDRESS_DEFAULT, 32'd7);
+    enable_stream();
+
+    for (int i = 0; i < 3; i++) begin
+      p = plan(PORT, 48);
+      p.amplitude = 16000;
+      p.noise = 100;
+      p.init = (i == 0);
+      send_whole(p);
+    end
+    read_fields(PORT, row);
+    info($sformatf("high SNR: set %0d, P * 256 / R %0d", row.set, (row.r > 0) ? row.p * 256 / row.r : -1));
+    if (row.set < 6) fail($sformatf("set %0d at high SNR, expected SNR bin 6 or 7", row.set));
+
+    // noise as strong as the signal
+    low = 0;
+    for (int i = 0; i < 4 && !low; i++) begin
+      p = plan(PORT, 48);
+      p.amplitude = 16000;
+      p.noise = 16000;
+      send_whole(p);
+      read_fields(PORT, row);
+      info($sformatf("SNR 1, burst %0d: set %0d, P * 256 / R %0d", i + 1, row.set,
+                     (row.r > 0) ? row.p * 256 / row.r : -1));
+      low = (row.set <= 1);
+    end
+    if (!low) fail($sformatf("set %0d after four bursts at SNR 1, expected SNR bin 0 or 1", row.set));
+  endtask
+
+  // est_nsc on every beat, and a receiver that finds the burst cut by a compute reset
+
+  function automatic che_burst burst_of(che_plan p);
+    if (!model.in_burst) return null;
+    if (model.active.first_edge != p.first_cycle) return null;
+    return model.active;
+  endfunction
+
+  task automatic test_nsc_cut();
+    che_plan p;
+    che_plan cut;
+    che_burst cut_burst;
+    che_burst whole_burst;
+    che_burst gap_burst;
+    load_set(0, SET_SMOOTH);
+    load_set(7, SET_SHARP);
+    enable_stream();
+    send(plan(90, 12));
+    send(plan(91, 37));
+    send(plan(90, 12));
+
+    // cut after about 100 of its 3264 estimates
+    cut = plan(92, 816);
+    send(cut);
+    wait_started(cut, 1);
+    cut_burst = burst_of(cut);
+    if (cut_burst == null) begin
+      fail("bench: the 816-subcarrier burst was not taken");
+      return;
+    end
+    wait_started(cut, LATENCY + 100);
+    assert_compute_reset();
+    wait_cycles(8);
+    if (cut_burst.received != 2) fail("receiver did not take the burst cut by the compute reset as cut");
+    release_compute_reset();
+    wait_cycles(RELEASE_CYCLES);
+    enable_stream();
+
+    // the same port whole, then a burst cut by a gap and ended by the next est_sop
+    p = plan(92, 816);
+    send(p);
+    wait_started(p, 1);
+    whole_burst = burst_of(p);
+    p = plan(93, 20);
+    p.beats = 30;
+    p.gap = 2;
+    send(p);
+    wait_started(p, 1);
+    gap_burst = burst_of(p);
+    send(plan(94, 12));
+    wait_drained();
+    if (whole_burst == null || gap_burst == null) begin
+      fail("bench: bursts after the reset not taken");
+      return;
+    end
+    if (whole_burst.received != 1) fail("receiver did not take the 816-subcarrier burst as whole");
+    if (gap_burst.received != 2) fail("receiver did not take the burst cut by a gap as cut");
+    check_status();
+    clear_status(4'b1111);
+    read_row(92);
+  endtask
+
+  // running average of short bursts, and of a long burst followed by short ones
+
+  task automatic test_short_average();
+    localparam int QUIET = 64;
+    che_fields_t start;
+    che_fields_t row;
+    che_fields_t x;
+    che_plan p;
+    real ideal;
+    real ratio_p;
+    real ratio_r;
+    write_word(ADDRESS_WEIGHT, 32'd7);
+    load_set(0, SET_SMOOTH);
+    load_set(7, SET_SMOOTH);
+    enable_stream();
+
+    // the stored residual of 12-subcarrier bursts, then four times the noise power
+    p = plan(110, 12, DATA_FLAT);
+    p.amplitude = 8000;
+    p.noise = QUIET;
+    p.init = 1;
+    send_whole(p);
+    read_fields(110, start);
+    ideal = real'(start.r);
+    for (int i = 0; i < 8; i++) begin
+      p = plan(110, 12, DATA_FLAT);
+      p.amplitude = 8000;
+      p.noise = 2 * QUIET;
+      send_whole(p);
+      x = scaled(model.last_sums[110]);
+      ideal += (real'(x.r) - ideal) / 128.0;
+    end
+    read_fields(110, row);
+    info($sformatf("stored R of nsc 12 at w 7: %0d, after eight bursts %0d, unrounded average %0.1f", start.r, row.r,
+                   ideal));
+    if (ideal < real'(start.r) + 8.0) fail("bench: the noisier bursts do not raise the unrounded average");
+    if (real'(row.r - start.r) < (ideal - real'(start.r)) / 2.0)
+      fail($sformatf("stored R moved from %0d to %0d in eight bursts, the unrounded average to %0.1f", start.r, row.r,
+                     ideal));
+
+    // the same statistics in one burst of 816 and three of 12
+    write_word(ADDRESS_WEIGHT, 32'd2);
+    p = plan(111, 816, DATA_FLAT);
+    p.amplitude = 8000;
+    p.noise = 2000;
+    p.init = 1;
+    send_whole(p);
+    read_fields(111, start);
+    for (int i = 0; i < 3; i++) begin
+      p = plan(111, 12, DATA_FLAT);
+      p.amplitude = 8000;
+      p.noise = 2000;
+      send_whole(p);
+    end
+    read_fields(111, row);
+    ratio_p = real'(row.p) / real'(start.p);
+    ratio_r = real'(row.r) / real'(start.r);
+    info($sformatf("after three bursts of 12 on one of 816: P x %0.2f, R x %0.2f", ratio_p, ratio_r));
+    if (ratio_p < 0.7 || ratio_p > 1.4 || ratio_r < 0.7 || ratio_r > 1.4)
+      fail($sformatf("bursts of 12 after one of 816 moved P by %0.2f and R by %0.2f times", ratio_p, ratio_r));
+  endtask
+
+  // tests joined by + run in turn, with a compute reset between them
   task automatic run_test();
+    string names [$];
+    int from;
+    from = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == "+") begin
+        names.push_back(test.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
     start_run();
-    case (test)
-      "workload": test_workload();
-      "reset_stream": test_reset_stream();
-      "reset_ahb": test_reset_ahb();
-      "ahb_traffic": test_ahb_traffic();
-      "min_bursts": test_min_bursts();
-      "full_scale": test_full_scale();
-      "default_set": test_default_set();
-      "errors": test_errors();
-      "ports": test_ports();
-      "random": test_random();
-      default: fail($sformatf("no test named %s", test));
-    endcase
+    foreach (names[i]) begin
+      if (i > 0) restart();
+      info($sformatf("test %s", names[i]));
+      case (names[i])
+        "workload": test_workload();
+        "reset_stream": test_reset_stream();
+        "reset_ahb": test_reset_ahb();
+        "ahb_traffic": test_ahb_traffic();
+        "min_bursts": test_min_bursts();
+        "full_scale": test_full_scale();
+        "default_set": test_default_set();
+        "errors": test_errors();
+        "ports": test_ports();
+        "random": test_random();
+        "ready_enable": test_ready_enable();
+        "snr_select": test_snr_select();
+        "nsc_cut": test_nsc_cut();
+        "short_average": test_short_average();
+        default: fail($sformatf("no test named %s", names[i]));
+      endcase
+    end
     end_run();
   endtask
 
@@ -1807,7 +2256,13 @@ module che_top_tb;
     beats_sent = 0;
     activity = 0;
     est_port_known = 0;
+    est_nsc_known = 0;
     est_data_known = 0;
+    receiver_open = 0;
+    receiver_whole = 0;
+    receiver_cut = 0;
+    offer_bursts = 0;
+    offer_left = 0;
     credit_port_known = 0;
     est_beats = 0;
     beats_in_doubt = 0;
