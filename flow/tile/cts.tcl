@@ -32,8 +32,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 
-# setup in functional mode
+# slew and capacitance with scan_en free, because case analysis hides its fanout from repair.
+# The fanout bound splits the shift enable's nets, whose slew sign-off read at 364 ps
+# against the scan flops' 320 ps limit while the flow's own estimate stayed under 100.
+unset_case_analysis [get_ports scan_en]
+set_max_fanout 32 [current_design]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# setup in functional mode
 repair_timing -setup -setup_margin 0
 
 # scan_en is freed for hold repair, so that the shift paths between neighbouring flops get buffers too.
