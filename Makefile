@@ -119,6 +119,7 @@ ci-flow: place-tile
 	DEF=$(TILE_PLACED) $(OPENROAD) scripts/che_tile_floorplan.tcl > $(TILE)/logs/check_floorplan.log 2>&1 || { tail -25 $(TILE)/logs/check_floorplan.log; false; }
 
 -include flow/top/top.mk
+include flow/checks.mk
 
 # function checks by the sign-off command, each in its own folder; mutants are
 # drawn over both levels by the top's bench
