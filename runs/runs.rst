@@ -86,3 +86,13 @@ One row for each run that decided something. Figures are at the slow corner (SS)
      - 0
      - 3,823 die
      - `r07 tile sign-off <r07_tile_signoff.rst>`_
+   * - r08
+     - tile
+     - sign-off
+     - +105.3
+     - 0
+     - +15.8 (FF)
+     - 0
+     - 0
+     - 3,924 die
+     - `r08 tile after the second reading <r08_tile_second_reading.rst>`_
