@@ -121,19 +121,19 @@ ci-flow: place-tile
 -include flow/top/top.mk
 include flow/checks.mk
 
-# function checks by the sign-off command, each in its own folder; mutants are
-# drawn over both levels by the top's bench
+# function checks by the sign-off command, each in its own folder; coverage and mutants
+# are taken over both levels by the top's bench
 .PHONY: function-top function-tile ci tools-present simulate-top test-taps reset-check
 function-top:
-	signoff run signoff/che_top.toml -j 8 --only lock,design,bench,mutants --out build/ci/function_top
+	signoff run signoff/che_top.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/function_top
 
 function-tile:
 	signoff run signoff/che_tile.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_tile
 
 # continuous integration, the test command
 CI_STEPS := function-top function-tile simulate-top test-taps reset-check test-tile-checks test-top-checks ci-flow \
-  $(addprefix check-tile-,$(TILE_CHECKS)) equivalence-tile views-tile early-tile \
-  place-top checks-top check-top-register_fanout check-top-slvt_share early-top
+  $(addprefix check-tile-,$(TILE_CHECKS)) equivalence-tile views-tile early-tile own-checks-tile \
+  place-top checks-top check-top-register_fanout check-top-slvt_share early-top check-reset-netlist test-own-checks
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 
