@@ -86,14 +86,22 @@ def main():
     def is_register(master):
         return re.match(r"^(SDF|DFF)", master) is not None
 
+    def is_buffer(master):
+        return re.match(r"^(BUF|INV|HB)", master) is not None
+
     def registers_of(port):
-        # registers that take the port's data, or drive it, through at most a few gates
+        # registers that take the port's data, or drive it, through at most a few logic gates;
+        # buffers and inverters that repair strings along the way are not counted
         inward = pins_direction[port] == "INPUT"
-        frontier = [pins[port][0]]
+        frontier = [(pins[port][0], 0)]
+        seen = set()
         found = set()
-        for _ in range(4):
+        for _ in range(16):
             following = []
-            for net in frontier:
+            for net, gates in frontier:
+                if net in seen:
+                    continue
+                seen.add(net)
                 for component, pin in nets.get(net, []):
                     if component == "PIN" or direction(component, pin) != ("INPUT" if inward else "OUTPUT"):
                         continue
@@ -104,9 +112,12 @@ def main():
                         if not inward or pin == "D":
                             found.add(component)
                         continue
+                    depth = gates if is_buffer(master) else gates + 1
+                    if depth > 4:
+                        continue
                     for other, other_direction in masters[master].items():
                         if other_direction == ("OUTPUT" if inward else "INPUT") and (component, other) in net_of:
-                            following.append(net_of[(component, other)])
+                            following.append((net_of[(component, other)], depth))
             frontier = following
         return sorted(found)
 
