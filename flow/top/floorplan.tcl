@@ -59,10 +59,12 @@ if {[llength $srams] != 4} {
 }
 set sram_width [snap $sram_width $site_width]
 
-# tile array and end column on whole sites and rows
-set channel_x [snap_down $channel $site_width]
-set channel_y [snap_down $channel $row_height]
-set gutter [snap_down $west_gutter $site_width]
+# tile array and end column on whole sites and rows. The macros' pins are reached only where
+# the routing tracks of M4 to M7 meet them, and those repeat every 0.432 um across and 2.16 um
+# up, so the gutter and the tile pitch are whole multiples of that grid.
+set channel_x [expr {[snap_down [expr {$tile_width + $channel}] $macro_grid_x] - $tile_width}]
+set channel_y [expr {[snap_down [expr {$tile_height + $channel}] $macro_grid_y] - $tile_height}]
+set gutter [snap_down $west_gutter $macro_grid_x]
 set array_width [expr {$tile_columns * $tile_width + ($tile_columns - 1) * $channel_x}]
 set array_height [expr {$tile_rows * $tile_height + ($tile_rows - 1) * $channel_y}]
 set sram_spacing [snap [expr {2 * $macro_halo_x}] $site_width]
@@ -73,8 +75,8 @@ set die_width [expr {$gutter + $array_width + $east}]
 
 # strips from the die ratio
 set north [snap $strip_min $row_height]
-set south [expr {round(($die_width / $die_ratio - $array_height - $north) / $row_height) * $row_height}]
-set south [expr {max($south, $north)}]
+set south [expr {round(($die_width / $die_ratio - $array_height - $north) / $macro_grid_y) * $macro_grid_y}]
+set south [expr {max($south, [snap $north $macro_grid_y])}]
 set die_height [expr {$south + $array_height + $north}]
 puts [format "tile %.3f x %.3f um, array %.2f x %.2f um, end column %.3f um, strips %.2f and %.2f um" \
   $tile_width $tile_height $array_width $array_height $east $south $north]

@@ -37,10 +37,12 @@ proc height_of {name} {
 set west_x [expr {$gutter + $array_width + $sram_spacing}]
 set east_x [expr {$west_x + $sram_width + $logic_channel}]
 set sram_gap [expr {2 * $macro_halo_y}]
-set upper_y [expr {$south + [snap [expr {[height_of $statistics] + $sram_gap}] $row_height]}]
-set lower_y [expr {$upper_y - [snap [expr {[height_of [lindex $coefficient 0]] + $sram_gap}] $row_height]}]
+# A flipped view's pins keep the track grid only from half a grid step up.
+set flip [expr {$macro_grid_y / 2}]
+set upper_y [expr {$south + [snap [expr {[height_of $statistics] + $sram_gap + $flip}] $macro_grid_y]}]
+set lower_y [expr {$upper_y + $flip - [snap [expr {[height_of [lindex $coefficient 0]] + $sram_gap + $flip}] $macro_grid_y]}]
 set sram_places [list \
-  $statistics $west_x $south R180 \
+  $statistics $west_x [expr {$south + $flip}] R180 \
   [lindex $coefficient 2] $west_x $upper_y MY \
   [lindex $coefficient 1] $east_x $upper_y R0 \
   [lindex $coefficient 0] $east_x $lower_y MX]

@@ -16,7 +16,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# the offset keeps the strap's via pads off the M6 scan pins on the west edge
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.3
 add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset $bump_offset_x -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
@@ -25,7 +26,7 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # tiles: their M5 straps are their supply pins, joined to the M8 mesh by via stacks
-define_pdn_grid -macro -cells che_tile -name tile -voltage_domains CORE
+define_pdn_grid -macro -cells che_tile -name tile -voltage_domains CORE -halo [list 0 $macro_halo_y 0 $macro_halo_y]
 add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078
 
 # srams: upright, their M4 stripes run east-west, so M5 straps cross them, clear of both

@@ -43,3 +43,7 @@ set min_layer M2
 set max_layer M7
 set pin_layer_vertical M7
 set pin_layer_horizontal M6
+
+# grid of macro origins, on which the tracks of M4 to M7 meet the macros' pins
+set macro_grid_x 0.432
+set macro_grid_y 2.16
