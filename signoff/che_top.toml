@@ -4,11 +4,12 @@ design = "designs/che_top.json"
 
 [vars]
 tile = "build/che_tile"
+top = "build/che_top"
 
 [files]
-synth = "build/che_top/synth/che_top.v"
-def = "build/che_top/6_final.def"
-gds = "build/che_top/6_final.gds"
+synth = "$top/synth/che_top.v"
+def = "$top/6_final.def"
+gds = "$top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -43,3 +44,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the top's own chains are put in after the floorplan; the rtl ties the top's scan outputs low"
+
+# crossings between clk and hclk, and the asynchronous reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_port.req", "u_cfg.ack", "u_cfg.armed"]
+reason = "four-phase handshake of the AHB port: request to the compute side, acknowledge and armed flag back"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage"]
+modes = ["func"]
+reason = "rst_n is asynchronous at its pin and enters through the compute reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb_port.fabric_rst_n"]
+reason = "the registered hresetn reaches the compute side only through its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_port.req_write", "u_ahb_port.req_wdata", "u_ahb_port.request_address"]
+reason = "held stable while the request is high, and taken once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.ack_error", "u_cfg.ack_rdata"]
+reason = "held stable while the acknowledge is high, and taken once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "static"
+from = ["g_tile[*].u_tile.scan_out"]
+to = ["scan_out"]
+reason = "the tiles' scan outputs are held low inside the tiles while scan_en is low, and reach only the scan ports"
+
+# AHB-Lite inputs that the port leaves unread
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "hburst and hprot are accepted and ignored, and a transfer is taken on htrans[1] alone, as the interface document states"

@@ -84,3 +84,72 @@ check-top-slvt_share: $(TOP)/5_place.odb
 .PHONY: bumps-top
 bumps-top: $(TOP)/1_floorplan.odb
 	python3 scripts/bump_sources.py $$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit}' $(TOP)/1_floorplan.def) > signoff/che_top.bumps.toml
+
+# scan chains, clock tree, hold passes, routing and the final layout
+.PHONY: stitch-top clock-top cts-top route-top final-top timing-final-top gds-top
+stitch-top: $(TOP)/4_1_stitch.odb
+clock-top: $(TOP)/4_2_clock.odb
+cts-top: $(TOP)/4_6_hold_shift_ff.odb
+route-top: $(TOP)/5_eco.odb
+final-top: $(TOP)/6_final.odb
+timing-final-top: $(foreach mode,func shift,$(foreach corner,ss ff,$(TOP)/reports/6_final_$(mode)_$(corner).txt))
+gds-top: $(TOP)/6_final.gds
+
+$(TOP)/4_1_stitch.odb $(TOP)/4_1_stitch.def $(TOP)/scan_chains.txt &: $(TOP)/5_place.odb flow/top/scan_stitch.tcl
+	$(call layout,flow/top/scan_stitch.tcl,$(TOP)/logs/4_1_stitch.log)
+
+$(TOP)/4_2_clock.odb $(TOP)/4_2_clock.def &: $(TOP)/4_1_stitch.odb flow/top/clock.tcl $(TILE_VIEWS)/che_tile_ss.lib
+	$(call layout,flow/top/clock.tcl,$(TOP)/logs/4_2_clock.log)
+
+$(TOP)/4_3_cts.odb $(TOP)/4_3_cts.def &: $(TOP)/4_2_clock.odb flow/top/cts.tcl $(TOP_SDC)
+	$(call layout,flow/top/cts.tcl,$(TOP)/logs/4_3_cts.log)
+
+# hold, one mode and one corner a pass, each from the pass before
+TOP_HOLD = flow/top/hold.tcl $(TOP_SDC) $(TILE_VIEWS)/che_tile_ss.lib $(TILE_VIEWS)/che_tile_ff.lib
+$(TOP)/4_4_hold_func_ff.odb: export MODE = func
+$(TOP)/4_4_hold_func_ff.odb: export CORNER = ff
+$(TOP)/4_4_hold_func_ff.odb: $(TOP)/4_3_cts.odb $(TOP_HOLD)
+	$(call layout,flow/top/hold.tcl,$(TOP)/logs/4_4_hold_func_ff.log)
+
+$(TOP)/4_5_hold_shift_ss.odb: export MODE = shift
+$(TOP)/4_5_hold_shift_ss.odb: export CORNER = ss
+$(TOP)/4_5_hold_shift_ss.odb: $(TOP)/4_4_hold_func_ff.odb $(TOP_HOLD)
+	$(call layout,flow/top/hold.tcl,$(TOP)/logs/4_5_hold_shift_ss.log)
+
+$(TOP)/4_6_hold_shift_ff.odb: export MODE = shift
+$(TOP)/4_6_hold_shift_ff.odb: export CORNER = ff
+$(TOP)/4_6_hold_shift_ff.odb: $(TOP)/4_5_hold_shift_ss.odb $(TOP_HOLD)
+	$(call layout,flow/top/hold.tcl,$(TOP)/logs/4_6_hold_shift_ff.log)
+
+$(TOP)/5_route.odb $(TOP)/5_route.def &: $(TOP)/4_6_hold_shift_ff.odb flow/top/route.tcl
+	$(call layout,flow/top/route.tcl,$(TOP)/logs/5_route.log)
+
+# extraction of a routed layout from its DEF, as sign-off extracts it
+$(TOP)/%.spef: export LAYOUT = $*
+$(TOP)/%.spef: $(TOP)/%.def flow/top/extract.tcl $(TOP_MACRO_LEFS)
+	$(OPENROAD) flow/top/extract.tcl > $(TOP)/logs/$*_extract.log 2>&1 || (tail -30 $(TOP)/logs/$*_extract.log; false)
+
+# hold at the fast corner on the extracted routes, for the few ends that the estimates missed
+$(TOP)/5_eco.odb $(TOP)/5_eco.def &: $(TOP)/5_route.odb $(TOP)/5_route.spef flow/top/eco.tcl $(TILE_VIEWS)/che_tile_ff.lib
+	$(call layout,flow/top/eco.tcl,$(TOP)/logs/5_eco.log)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_eco.odb flow/top/final.tcl
+	$(call layout,flow/top/final.tcl,$(TOP)/logs/6_final.log)
+
+# extracted timing by mode and corner
+$(TOP)/reports/6_final_%.txt: export MODE = $(word 1,$(subst _, ,$*))
+$(TOP)/reports/6_final_%.txt: export CORNER = $(word 2,$(subst _, ,$*))
+$(TOP)/reports/6_final_%.txt: $(TOP)/6_final.spef flow/top/final_timing.tcl $(TOP_SDC)
+	$(call layout,flow/top/final_timing.tcl,$(TOP)/logs/6_timing_$*.log)
+
+# the tiles' own GDS goes in whole; the fakerams have none in the kit and stay empty cells
+$(TOP)/6_final.gds: $(TOP)/6_final.def flow/top/merge_gds.py $(TILE)/6_final.gds $(TOP_MACRO_LEFS)
+	klayout -zz -r flow/top/merge_gds.py -rd def_file=$(TOP)/6_final.def -rd gds=$@ \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd macro_lefs="$(TOP_MACRO_LEFS)" \
+	  -rd macro_gds="$(TILE)/6_final.gds" -rd allow_empty='fakeram_.*' > $(TOP)/logs/6_gds.log 2>&1 || (tail -30 $(TOP)/logs/6_gds.log; false)
+
+# picture of the routed top from its GDS, routing layers only
+.PHONY: image-routed-top
+image-routed-top: $(TOP)/che_top_routed.png
+$(TOP)/che_top_routed.png: $(TOP)/6_final.gds flow/common/gds_image.py
+	klayout -zz -r flow/common/gds_image.py -rd gds=$< -rd png=$@ -rd width=1400 > $(TOP)/logs/image_routed.log 2>&1 || (tail -20 $(TOP)/logs/image_routed.log; false)
