@@ -23,12 +23,12 @@ Loment-CHE floorplan
    g: west gutter, c: channel between tiles, t: tile,
    st: statistics store, c0 to c2: coefficient stores
 
-Every size below is computed by the floorplan script from the tile's abstract and the SRAM views, so the die follows the tile when the tile is resized. The figures are those of the routed tile at 62.37 um square.
+Every size below is computed by the floorplan script from the tile's abstract and the SRAM views, so the die follows the tile when the tile is resized. The figures are those of the routed tile of run r08, 62.64 um square.
 
 Sizes
 -----
 
-Sizes across are whole placement sites (0.054 um) and sizes up are whole rows (0.27 um). The channels are rounded down, so that they stay within 10 um, the south strip is rounded to the nearest row, and every other size is rounded up.
+Sizes across are whole placement sites (0.054 um) and sizes up are whole rows (0.27 um). The router reaches a macro's pins only where the tracks of M4 to M7 meet them, and those tracks repeat every 0.432 um across and 2.16 um up from the die's origin. The gutter, the tile pitch and the south strip are therefore whole multiples of that grid, so that every tile stands on it. The channels are rounded down, so that they stay within 10 um, the south strip is rounded to the nearest grid step, and every other size is rounded up.
 
 .. list-table::
    :header-rows: 1
@@ -38,16 +38,16 @@ Sizes across are whole placement sites (0.054 um) and sizes up are whole rows (0
      - Size
    * - tile
      - square at 60% utilization, from its abstract
-     - 62.37 x 62.37 um
+     - 62.64 x 62.64 um
    * - channel between tiles and west gutter
-     - one M7 clock wire and the top's feed-through routing, at most 10 um
-     - 9.99 um (185 sites)
+     - one M7 clock wire and the top's feed-through routing, at most 10 um, tile pitch a multiple of 0.432 um
+     - 9.936 um (184 sites), pitch 72.576 um
    * - channel between the tile rows
-     - clock trunk, leaf buffers and the upper row's coefficient copies, at most 10 um
-     - 9.99 um (37 rows)
+     - clock trunk, leaf buffers and the upper row's coefficient copies, at most 10 um, row pitch a multiple of 2.16 um
+     - 8.64 um (32 rows), pitch 71.28 um
    * - tile array
-     - 8 x 62.37 + 7 x 9.99 by 2 x 62.37 + 9.99
-     - 568.89 x 134.73 um
+     - 8 x 62.64 + 7 x 9.936 by 2 x 62.64 + 8.64
+     - 570.67 x 133.92 um
    * - end column
      - 4.05 + 16.74 + 20.034 + 16.74 + 2.052, as given under SRAMs
      - 59.616 um
@@ -56,19 +56,19 @@ Sizes across are whole placement sites (0.054 um) and sizes up are whole rows (0
      - 12.15 um (45 rows)
    * - south strip
      - what the 3.5:1 ratio leaves of the die height
-     - 35.64 um (132 rows)
+     - 36.72 um (136 rows, 17 grid steps)
    * - die
-     - 9.99 + 568.89 + 59.616 by 35.64 + 134.73 + 12.15
-     - 638.496 x 182.52 um, ratio 3.498
+     - 9.936 + 570.67 + 59.616 by 36.72 + 133.92 + 12.15
+     - 640.224 x 182.79 um, ratio 3.503
 
-The width is set by the tiles, their channels and the end column. The height is then the width divided by 3.5, and the south strip takes what the tile array and the north strip leave of it (638.496 / 3.5 - 134.73 - 12.15 = 35.55 um, 132 rows). The input port registers are set down in its lowest 18 rows, and the lane feeds stand above them. The rest of the strip holds the header sequencer, part of the statistics reduction, the lower row's coefficient copies and the buffers of the broadcast, and stays sparsely filled.
+The width is set by the tiles, their channels and the end column. The height is then the width divided by 3.5, and the south strip takes what the tile array and the north strip leave of it (640.224 / 3.5 - 133.92 - 12.15 = 36.85 um, 36.72 um on the grid). The input port registers are set down in its lowest 18 rows, and the lane feeds stand above them. The rest of the strip holds the header sequencer, part of the statistics reduction, the lower row's coefficient copies and the buffers of the broadcast, and stays sparsely filled.
 
 The core is the die. The ports sit on its edges, and the rows reach the edges, so that port registers can stand next to their pins.
 
 Tiles
 -----
 
-Tile ``i`` stands in row ``i/8`` and column ``i%8``, counted from the south-west corner, in orientation R0. The lane number is taken from the tile's instance name, and the tiles themselves are found by their master ``che_tile``. Column ``c`` begins at ``9.99 + c x 72.36`` um, and the rows begin at 35.64 um and 108.00 um.
+Tile ``i`` stands in row ``i/8`` and column ``i%8``, counted from the south-west corner, in orientation R0. The lane number is taken from the tile's instance name, and the tiles themselves are found by their master ``che_tile``. Column ``c`` begins at ``9.936 + c x 72.576`` um, and the rows begin at 36.72 um and 108.00 um.
 
 A tile's inputs and its statistics outputs are on its south edge, its estimates leave on its north edge, and its clock pin is at the middle of its west edge. The lane feed of a lower tile is in the south strip right below it. The lane feed of an upper tile is also in the south strip, and its wires cross the lower tile on M6 and M7 to reach the channel between the rows.
 
@@ -87,26 +87,26 @@ The four SRAMs stand upright in the end column, because fins and gates keep one 
      - Pins face
    * - statistics store ``u_stat_store.u_sram.u_ram`` (256x128)
      - R180
-     - 582.93 to 599.65
-     - 35.64 to 119.64
+     - 584.658 to 601.378
+     - 37.80 to 121.80
      - east
    * - coefficient store ``u_coef_store.g_bank[2]`` (256x64)
      - MY
-     - 582.93 to 599.65
-     - 122.04 to 164.04
+     - 584.658 to 601.378
+     - 125.28 to 167.28
      - east
    * - coefficient store ``u_coef_store.g_bank[1]`` (256x64)
      - R0
-     - 619.704 to 636.424
-     - 122.04 to 164.04
+     - 621.432 to 638.152
+     - 125.28 to 167.28
      - west
    * - coefficient store ``u_coef_store.g_bank[0]`` (256x64)
      - MX
-     - 619.704 to 636.424
-     - 77.76 to 119.76
+     - 621.432 to 638.152
+     - 81.00 to 123.00
      - west
 
-The end column is sized from the upright views, 16.72 um wide, rounded up to 16.74 um. It begins 4.05 um east of the tile array, which is the two macro halos and leaves no rows. The logic channel between the sub-columns is 20.034 um wide, so that 16 um of rows remain inside the halos, above the 14 um that a row needs to keep its taps. The east sub-column stops one halo (2.052 um) short of the die edge. Both sub-columns lie within the height of the tile array. Stacked SRAMs are 2.4 um apart in the west sub-column and 2.28 um in the east one, which is two row halos with the SRAMs' own heights rounded up to whole rows.
+The end column is sized from the upright views, 16.72 um wide, rounded up to 16.74 um. It begins 4.05 um east of the tile array, which is the two macro halos and leaves no rows. The logic channel between the sub-columns is 20.034 um wide, so that 16 um of rows remain inside the halos, above the 14 um that a row needs to keep its taps. The east sub-column stops one halo (2.052 um) short of the die edge. Both sub-columns lie within the height of the tile array. Upright SRAMs stand on the 2.16 um grid and flipped ones (R180, MX) half a step above it, where their pins meet the tracks. Stacked SRAMs are 3.48 um apart in the west sub-column and 2.28 um in the east one, at least two row halos.
 
 The statistics store stands at the south end of the west sub-column, in R180, which brings its address pins down to y = 39.2 to 41.3 um. The header pins and their input port registers are right below it on the south edge, so the port address at edge 1 travels about 40 um. The coefficient store above it is in MY, and the two in the east sub-column are in R0 and MX, so that all three read ports face the channel between y = 101.6 um and 140.2 um. The channel and the east end of the south strip below it hold the logic of the SRAM ports (address and write data selection, the set index register and the port history flops). The free rows under the east sub-column take the AHB-Lite port, the configuration and staging registers and the statistics update.
 
@@ -249,7 +249,7 @@ Power grid
      - 50 um
      - whole die, VDD at x = 12.5 + 50k um, VSS 25 um east of it
 
-The rails reach M5 by via stacks at every strap, and the M5 straps of the strips and of the tiles (the tiles' supply pins) reach M8 by stacks through M6 and M7. The M8 pitch puts a VDD and a VSS strap over every 5.4 um of height, so the 9.99 um channel between the rows and the north strip are fed as well as the tiles. The upright SRAMs' supply stripes run east to west on M4, so the M5 straps of each SRAM's own grid cross every stripe and are joined to it by a via at each crossing. Six pairs of these straps lie over each SRAM, at least 1.29 um inside its vertical edges, and each is lifted to every M8 strap that passes over it by the same stacks as the tiles' straps. The SRAM grid has a halo of 2.0 um at its sides, so no strap of the strips runs along a pin edge. Cut arrays from V5 to V7 are drawn at a pitch of 0.078 um and V8 at 0.114 um to keep the kit's cut spacing.
+The rails reach M5 by via stacks at every strap, and the M5 straps of the strips and of the tiles (the tiles' supply pins) reach M8 by stacks through M6 and M7. The M8 pitch puts a VDD and a VSS strap over every 5.4 um of height, so the 8.64 um channel between the rows and the north strip are fed as well as the tiles. The upright SRAMs' supply stripes run east to west on M4, so the M5 straps of each SRAM's own grid cross every stripe and are joined to it by a via at each crossing. Six pairs of these straps lie over each SRAM, at least 1.29 um inside its vertical edges, and each is lifted to every M8 strap that passes over it by the same stacks as the tiles' straps. The SRAM grid has a halo of 2.0 um at its sides, so no strap of the strips runs along a pin edge. Cut arrays from V5 to V7 are drawn at a pitch of 0.078 um and V8 at 0.114 um to keep the kit's cut spacing.
 
 The SoC feeds the M9 straps from bumps on a 50 um pitch for each rail, with the two rails offset by 25 um in both directions:
 
