@@ -162,3 +162,15 @@ reset-check: $(SIM_DIR)/reset_check.log
 
 $(SIM_DIR)/reset_check.log: $(TOP_RTL) tb/che_reset_check_tb.f tb/che_reset_check_tb.sv
 	$(call simulate,tb/che_reset_check_tb.f,che_reset_check_tb,$@,)
+
+# every level from the sources to GDS, judged by the sign-off command and by the own checks;
+# every step runs, and the target fails if any of them failed
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) gds-tile views-tile || status=1; \
+	signoff run signoff/che_tile.toml -j $(THREADS) --out build/signoff/che_tile || status=1; \
+	$(MAKE) gds-top timing-final-top image-routed-top || status=1; \
+	$(MAKE) -k checks-top own-checks-tile own-checks-top || status=1; \
+	signoff run signoff/che_top.toml -j $(THREADS) --out build/signoff/che_top || status=1; \
+	exit $$status
