@@ -15,7 +15,7 @@ export TILE_BUILD = $(TILE)
 TILE_RTL ?= $(call design_files,designs/che_tile.json)
 TILE_SDC := constraints/che_tile_func.sdc constraints/che_tile_shift.sdc constraints/che_tile_synth.sdc
 TILE_SETTINGS := flow/common/platform.tcl flow/common/rc.tcl flow/common/derates.sdc flow/tile/plan.tcl
-TILE_PLACED := $(TILE)/4_place.def
+TILE_PLACED ?= $(TILE)/4_place.def
 
 .PHONY: synth-tile floorplan-tile scan-tile pdn-tile place-tile timing-tile views-tile \
   checks-tile test-tile-checks early-tile equivalence-tile ci-flow
@@ -171,6 +171,6 @@ signoff:
 	$(MAKE) gds-tile views-tile || status=1; \
 	signoff run signoff/che_tile.toml -j $(THREADS) --out build/signoff/che_tile || status=1; \
 	$(MAKE) gds-top timing-final-top image-routed-top || status=1; \
-	$(MAKE) -k checks-top own-checks-tile own-checks-top || status=1; \
+	$(MAKE) -k checks-routed own-checks-tile own-checks-top || status=1; \
 	signoff run signoff/che_top.toml -j $(THREADS) --out build/signoff/che_top || status=1; \
 	exit $$status

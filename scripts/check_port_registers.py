@@ -53,7 +53,9 @@ def read_def(path):
     for entry in section.split(";"):
         found = re.match(r"\s*- (\S+)(.*)", entry, re.S)
         if found:
-            nets[found.group(1)] = re.findall(r"\( (\S+) (\S+) \)", found.group(2))
+            # the connections come before any routing, whose points are also in parentheses
+            connections = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD|USE|SOURCE|WEIGHT)\b", found.group(2))[0]
+            nets[found.group(1)] = re.findall(r"\( (\S+) (\S+) \)", connections)
     return components, pins, nets
 
 

@@ -1,5 +1,7 @@
 # top level
 TOP ?= build/che_top
+# the layout that the top's own checks read: the placed one, or the routed one when named
+TOP_CHECKED ?= $(TOP)/5_place.def
 export TOP_BUILD = $(TOP)
 TOP_RTL ?= $(call design_files,designs/che_top.json)
 TOP_SDC := constraints/che_top_func.sdc constraints/che_top_shift.sdc
@@ -47,8 +49,8 @@ $(TOP)/che_top.png: $(TOP)/5_place.odb flow/top/image.tcl
 
 # the placed top against its plan
 checks-top: $(TOP)/5_place.odb
-	python3 scripts/check_top_floorplan.py $(TOP)/5_place.def $(TILE_VIEWS)/che_tile.lef
-	python3 scripts/check_port_registers.py $(TOP)/5_place.def $(TILE_VIEWS)/che_tile.lef
+	python3 scripts/check_top_floorplan.py $(TOP_CHECKED) $(TILE_VIEWS)/che_tile.lef
+	python3 scripts/check_port_registers.py $(TOP_CHECKED) $(TILE_VIEWS)/che_tile.lef
 
 early-top: $(TOP)/5_place.odb
 	signoff run signoff/che_top.toml -j $(THREADS) --early $(TOP)/5_place.def --out $(TOP)/signoff_early
@@ -71,12 +73,12 @@ TOP_MACRO_LEFS = $(TILE_VIEWS)/che_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fak
 BROADCAST_REGISTERS := u_coef_store.* u_bcast.* u_hdr_seq.* g_tile*
 .PHONY: check-top-register_fanout check-top-slvt_share
 check-top-register_fanout: $(TOP)/5_place.odb
-	MACRO_LEFS="$(TOP_MACRO_LEFS)" REGISTERS="$(BROADCAST_REGISTERS)" DEF=$(TOP)/5_place.def \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" REGISTERS="$(BROADCAST_REGISTERS)" DEF=$(TOP_CHECKED) \
 	  $(OPENROAD) scripts/register_fanout.tcl > $(TOP)/logs/check_register_fanout.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|Error)|^  |^registers' $(TOP)/logs/check_register_fanout.log; exit $$status
 
 check-top-slvt_share: $(TOP)/5_place.odb
-	MACRO_LEFS="$(TOP_MACRO_LEFS)" DEF=$(TOP)/5_place.def \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" DEF=$(TOP_CHECKED) \
 	  $(OPENROAD) scripts/slvt_share.tcl > $(TOP)/logs/check_slvt_share.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|Error)|^SLVT' $(TOP)/logs/check_slvt_share.log; exit $$status
 
@@ -153,3 +155,9 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def flow/top/merge_gds.py $(TILE)/6_final.gds
 image-routed-top: $(TOP)/che_top_routed.png
 $(TOP)/che_top_routed.png: $(TOP)/6_final.gds flow/common/gds_image.py
 	klayout -zz -r flow/common/gds_image.py -rd gds=$< -rd png=$@ -rd width=1400 > $(TOP)/logs/image_routed.log 2>&1 || (tail -20 $(TOP)/logs/image_routed.log; false)
+
+# the placement checks again on the routed layouts
+.PHONY: checks-routed
+checks-routed: $(TOP)/6_final.def $(TILE)/6_final.def
+	$(MAKE) --no-print-directory -k checks-top check-top-register_fanout check-top-slvt_share TOP_CHECKED=$(TOP)/6_final.def
+	$(MAKE) --no-print-directory -k $(addprefix check-tile-,$(TILE_CHECKS)) TILE_PLACED=$(TILE)/6_final.def
