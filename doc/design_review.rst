@@ -1,7 +1,7 @@
 Loment-CHE design review
 ========================
 
-The plan was reviewed before design work against the requirements alone. Each finding below is a case worked through the plan that failed, with the fix that the plan and the specification took. The last column names the test or run that covers the fix. Bench runs are named by their plusargs. The checks that need a routed layout are named with it and have not run yet.
+The plan was reviewed before design work against the requirements alone. Each finding below is a case worked through the plan that failed, with the fix that the plan and the specification took. The last column names the test or run that covers the fix. Bench runs are named by their plusargs. The checks that need a routed layout ran on the first full pass of both levels (runs r08 and r09).
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - The history bit of a port in the statistics SRAM has no reset. From an all-ones start the first burst of port 7 uses set 127 and averages from full scale. In four states an X set index reaches the coefficient SRAM address and the memory model writes X over the array.
      - serious
      - 256 history flops cleared by ``rst_n`` and read with the header. A port with no history, or a burst with ``ls_init``, takes the default set, and its update writes ``S' = X``.
-     - bench run ``test=default_set``; four-state reset check on the RTL (``make reset-check``, run r05); gate-level runs from random and all-ones starts and the reset check on the netlist, with the first routed layout
+     - bench run ``test=default_set``; four-state reset check on the RTL (``make reset-check``, run r05) and on the routed netlists (``make check-reset-netlist``, run r09); sign-off gate-level runs (r08, r09)
    * - R6
      - A delay line gated by the incoming valid stops shifting after a burst's last beat. One burst of ``nsc = 12`` followed by idle gives wrong estimates for beats 44 to 47. Back-to-back traffic hides it.
      - serious
@@ -46,7 +46,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - A clock group gated by its valid gets no edge during reset, so ``est_sop`` stays X after reset.
      - minor
      - Each clock gate's enable is the group's valid or the domain's reset.
-     - four-state reset check on the RTL (``make reset-check``, run r05); on the netlist with the first routed layout
+     - four-state reset check on the RTL (``make reset-check``, run r05) and on the routed netlists (``make check-reset-netlist``, run r09)
    * - R8
      - Full-scale input over an 816-subcarrier burst needs 31, 32, 32 and 33 bits for the four sums, plus the set, against a 128-bit row.
      - minor
@@ -66,7 +66,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - The turned SRAMs' M4 supply stripes run north to south, parallel to the M5 straps, so an SRAM reaches the grid only where a strap happens to lie on a stripe.
      - serious
      - A macro grid of horizontal M6 straps over each SRAM, at least one VDD and one VSS strap, joined to the stripes and to M8. Since R17 the SRAMs stand upright, so their M4 stripes run east to west and the macro grid crosses them with M5 straps instead.
-     - sign-off grid and IR checks, with the first routed top
+     - sign-off grid check passes (r09); the IR check fails at the end column and stands as a listed miss
    * - R12
      - Rows in the 8 um vertical channels are about 4 um long and get no tap cells, so a clock leaf buffer placed there fails the tap rule.
      - minor

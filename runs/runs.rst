@@ -96,3 +96,13 @@ One row for each run that decided something. Figures are at the slow corner (SS)
      - 0
      - 3,924 die
      - `r08 tile after the second reading <r08_tile_second_reading.rst>`_
+   * - r09
+     - top
+     - sign-off
+     - +15.8
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router
+     - 117,027 die
+     - `r09 top first full pass <r09_top_first_full_pass.rst>`_

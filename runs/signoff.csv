@@ -16,3 +16,21 @@ che_tile,setup_slack_ns,0.105255
 che_tile,synth_cells,13596
 che_tile,timed_endpoints,12516
 che_tile,wire_length_um,47613.9
+che_top,bench_credit_cycles,39
+che_top,bench_estimates_per_kcycle,16000
+che_top,bench_latency_cycles,16
+che_top,bench_steady_end_ns,9813
+che_top,bench_steady_start_ns,1334
+che_top,cell_area_um2,5459.52
+che_top,core_area_um2,117027
+che_top,die_area_um2,117027
+che_top,excepted_endpoints,344
+che_top,exceptions,15
+che_top,hold_slack_ns,0.004339
+che_top,max_delays_ns,1
+che_top,period_ns,1
+che_top,power_mw,173.381
+che_top,setup_slack_ns,0.023197
+che_top,synth_cells,19025
+che_top,timed_endpoints,28666
+che_top,wire_length_um,484583
