@@ -1,8 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 26,000 cells; twice that as the ceiling
-cells = 52000
+# about 13,600 cells at five taps; twice that as the ceiling
+cells = 27200
 
 [limits]
 # half a percent of the 2% budget; the top takes the rest
@@ -23,3 +23,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# square at 60% utilization, 62.64 um a side, fixed at rtl freeze
+[[goal]]
+figure = "die_area_um2"
+max = 3924

@@ -86,3 +86,8 @@ max = 16
 [[goal]]
 figure = "bench_credit_cycles"
 max = 64
+
+# outline fixed at rtl freeze: 640.224 x 182.79 um, 3.503:1
+[[goal]]
+figure = "die_area_um2"
+max = 117030
