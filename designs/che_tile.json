@@ -51,13 +51,13 @@
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
       "+test=workload",
-      "+test=reset_stream",
-      "+test=reset_ahb",
+      "+test=reset_stream+rst_n_release",
+      "+test=reset_ahb+hresetn_release",
       "+test=ahb_traffic",
       "+test=min_bursts",
       "+test=full_scale",
       "+test=default_set",
-      "+test=errors+ready_enable+nsc_cut",
+      "+test=errors+error_pairs+ready_enable+nsc_cut",
       "+test=ports",
       "+test=random+snr_select+short_average +seed=1",
       "+test=random +seed=2 +hclk_ns=1.7",

@@ -1420,6 +1420,138 @@ module che_top_tb;
     foreach (pool[i]) read_known_row(pool[i]);
   endtask
 
+  // rst_n alone under a long burst and ahb traffic; the first transfer after the error window is served
+
+  task automatic test_rst_n_release();
+    che_plan p;
+    che_plan cut;
+    che_transfer t;
+    che_transfer list [$];
+    realtime window_start;
+    longint first_edge;
+    write_word(ADDRESS_WEIGHT, 32'd4);
+    write_word(ADDRESS_DEFAULT, 32'd6);
+    load_set(6, SET_SMOOTH);
+    load_set(7, SET_SHARP);
+    enable_stream();
+    send(plan(140, 12));
+    cut = plan(141, 400, DATA_FULL);
+    send(cut);
+    wait_started(cut, 200);
+    junk_idle = 1;
+
+    // a read of the set in use waits behind the stream's reads when the reset comes
+    t = read_of(coef_address(2, model.active.set, 1));
+    t.expect_error = 2;
+    ahb_queue.push_back(t);
+    while (!t.complete && !(t.taken && data_phase == t && t.waits >= 1)) @(posedge hclk);
+    assert_compute_reset();
+    while (!t.complete) @(negedge hclk);
+    wait_cycles(12);
+
+    list.delete();
+    t = read_of(ADDRESS_WEIGHT);
+    t.expect_error = 1;
+    list.push_back(t);
+    t = write_of(ADDRESS_DEFAULT, 32'd9);
+    t.expect_error = 1;
+    list.push_back(t);
+    run_transfers(list);
+    while (ahb_busy()) @(negedge hclk);
+
+    // The compute domain leaves reset by the third clk edge after the release, and the port sees that
+    // by the third hclk edge after it. The write is driven after that edge, so its address phase is the
+    // first cycle in which an ERROR is out of bounds.
+    p = plan(141, 24);
+    send(p);
+    release_compute_reset();
+    repeat (2) @(posedge clk);
+    window_start = $realtime;
+    if (window_start - (real'(release_edge) + 1.5) * clk_period > 0.001 ||
+        (real'(release_edge) + 1.5) * clk_period - window_start > 0.001)
+      fail($sformatf("bench: third clk edge after the release taken at %0t", window_start));
+    repeat (3) @(posedge hclk);
+    #(hclk_period / 4.0);
+    first_edge = hcycle + 1;
+    t = write_of(ADDRESS_WEIGHT, 32'd5);
+    list.delete();
+    list.push_back(t);
+    run_transfers(list);
+    if (t.start_hclk != first_edge)
+      fail($sformatf("bench: first transfer after rst_n taken at hclk %0d, not %0d", t.start_hclk, first_edge));
+    info($sformatf("first transfer after rst_n at hclk edge %0d ended with %s", first_edge,
+                   t.error ? "ERROR" : "OKAY"));
+
+    // registers at reset values but the one just written, and no flag from the cut burst
+    check_word(ADDRESS_WEIGHT);
+    check_word(ADDRESS_DEFAULT);
+    check_word(ADDRESS_CONTROL);
+    check_status();
+    write_word(ADDRESS_DEFAULT, 32'd6);
+    enable_stream();
+    wait_started(p, 1);
+    if (p.first_cycle != ready_rise + 1)
+      fail($sformatf("bench: first burst after rst_n at edge %0d, ls_ready rose after edge %0d", p.first_cycle,
+                     ready_rise));
+    junk_idle = 0;
+    send(plan(140, 16));
+    send(plan(142, 12));
+    wait_drained();
+    for (int port = 140; port <= 142; port++) read_row(port);
+  endtask
+
+  // hresetn alone under a long burst, with a transfer in its data phase; the stream runs on
+
+  task automatic test_hresetn_release();
+    che_plan long_burst;
+    che_burst burst;
+    che_transfer victim;
+    che_transfer list [$];
+    che_transfer t;
+    write_word(ADDRESS_WEIGHT, 32'd2);
+    write_word(ADDRESS_DEFAULT, 32'd6);
+    load_set(6, SET_SMOOTH);
+    load_set(7, SET_SHARP);
+    write_row(152, random_row(7));
+    enable_stream();
+    send(plan(150, 12));
+    long_burst = plan(151, 300);
+    send(long_burst);
+    wait_started(long_burst, 100);
+    burst = burst_of(long_burst);
+    if (burst == null) begin
+      fail("bench: the long burst was not taken");
+      return;
+    end
+
+    // three words of a row staged, which the reset drops, and a write offered while hresetn is low
+    for (int q = 0; q < 3; q++) write_word(row_address(152, q), rng.word());
+    reset_probe = ds_address(9);
+    victim = read_of(ADDRESS_ID);
+    t = write_of(ADDRESS_DEFAULT, 32'd7);
+    list.push_back(t);
+    t = write_of(row_address(152, 3), rng.word());
+    list.push_back(t);
+    t = read_of(ADDRESS_DEFAULT);
+    list.push_back(t);
+    cut_access(victim, 1, list);
+    reset_probe = -1;
+    if (list[1].error !== 1'b1) fail("row words staged before hresetn were still there after it");
+    if (!model.in_burst || model.active != burst)
+      fail("bench: the long burst ended before the transfers after hresetn");
+
+    // the stream and the registers are untouched
+    check_word(ADDRESS_WEIGHT);
+    check_word(ds_address(9));
+    check_word(ADDRESS_CONTROL);
+    read_row(152);
+    send(plan(150, 20));
+    wait_drained();
+    if (burst.received != 1) fail("the burst that ran through hresetn was not received whole");
+    read_row(150);
+    read_row(151);
+  endtask
+
   // ahb loads, reads and writes while the stream runs
 
   task automatic test_ahb_traffic();
@@ -1776,6 +1908,83 @@ module che_top_tb;
     wait_drained();
     read_row(85);
     read_row(80);
+  endtask
+
+  // two errors at one header: the cut burst's flag and the header's own
+
+  task automatic expect_status(logic [3:0] flags, logic [7:0] port);
+    logic [31:0] data;
+    read_word(ADDRESS_STATUS, data);
+    if (data !== {16'h0, port, 4'h0, flags})
+      fail($sformatf("STATUS %h, expected flags %b and port %0d", data, flags, port));
+  endtask
+
+  task automatic test_error_pairs();
+    che_plan p;
+    load_set(0, SET_SMOOTH);
+    load_set(7, SET_SHARP);
+    enable_stream();
+    junk_idle = 1;
+
+    // nsc below the range cuts a burst of another port
+    p = plan(130, 20);
+    p.beats = 33;
+    send(p);
+    p = plan(131, 11);
+    p.beats = 8;
+    p.force_send = 1;
+    send(p);
+    wait_drained();
+    expect_status(4'b0110, 8'd131);
+    clear_status(4'b1111);
+
+    // a port whose credit is still out cuts another port's burst in place of its last beat
+    send(plan(132, 12));
+    p = plan(133, 12);
+    p.beats = 47;
+    send(p);
+    p = plan(132, 16);
+    p.beats = 6;
+    p.force_send = 1;
+    send(p);
+    wait_drained();
+    expect_status(4'b1010, 8'd132);
+
+    // nsc above the range from a port whose credit is out: nsc beside the cut's sop, and no busy
+    send(plan(134, 12));
+    p = plan(135, 30);
+    p.beats = 17;
+    send(p);
+    p = plan(134, 817);
+    p.beats = 4;
+    p.force_send = 1;
+    send(p);
+    wait_drained();
+    expect_status(4'b1110, 8'd134);
+    clear_status(4'b1010);
+    expect_status(4'b0100, 8'd134);
+
+    // a cut by an accepted header, and two beats later a cut by a rejected one
+    p = plan(136, 12);
+    p.beats = 10;
+    send(p);
+    p = plan(137, 12);
+    p.beats = 2;
+    p.force_send = 1;
+    send(p);
+    p = plan(138, 1023);
+    p.beats = 3;
+    p.force_send = 1;
+    send(p);
+    wait_drained();
+    expect_status(4'b0110, 8'd138);
+    clear_status(4'b1111);
+
+    // every port of the pairs takes a burst again, and STATUS stays clear
+    for (int port = 130; port <= 138; port++) send(plan(port, 12));
+    wait_drained();
+    expect_status(4'b0000, 8'd138);
+    for (int port = 130; port <= 138; port++) read_row(port);
   endtask
 
   // every port's outstanding flag and history, and every threshold across a compute reset
@@ -2215,11 +2424,14 @@ module che_top_tb;
         "workload": test_workload();
         "reset_stream": test_reset_stream();
         "reset_ahb": test_reset_ahb();
+        "rst_n_release": test_rst_n_release();
+        "hresetn_release": test_hresetn_release();
         "ahb_traffic": test_ahb_traffic();
         "min_bursts": test_min_bursts();
         "full_scale": test_full_scale();
         "default_set": test_default_set();
         "errors": test_errors();
+        "error_pairs": test_error_pairs();
         "ports": test_ports();
         "random": test_random();
         "ready_enable": test_ready_enable();
