@@ -74,13 +74,30 @@ $(TILE)/reports/4_place_%.txt: $(TILE)/4_place.odb flow/tile/timing.tcl $(TILE_S
 	$(call layout,flow/tile/timing.tcl,$(TILE)/logs/4_timing_$*.log)
 
 # abstract and timing views for the top, one corner a session
+# each timing view takes the scan ports' pins from a second model, timed with scan_en free
+TILE_VIEW_PINS := scan_en 'scan_in[*]' 'scan_out[*]'
+TILE_VIEW_INPUTS := $(TILE)/6_final.odb flow/tile/views.tcl constraints/che_tile_func.sdc scripts/merge_scan_arcs.py
+
 $(TILE)/views/che_tile.lef $(TILE)/views/che_tile_ss.lib: export CORNER = ss
-$(TILE)/views/che_tile.lef $(TILE)/views/che_tile_ss.lib &: $(TILE)/6_final.odb flow/tile/views.tcl constraints/che_tile_func.sdc
+$(TILE)/views/che_tile.lef $(TILE)/views/che_tile_ss.lib &: $(TILE_VIEW_INPUTS)
 	$(call layout,flow/tile/views.tcl,$(TILE)/logs/5_views_ss.log)
+	python3 scripts/merge_scan_arcs.py $(TILE)/views/che_tile_ss_func.lib $(TILE)/views/che_tile_ss_scan.lib \
+	  $(TILE)/views/che_tile_ss.lib $(TILE_VIEW_PINS)
 
 $(TILE)/views/che_tile_%.lib: export CORNER = $*
-$(TILE)/views/che_tile_tt.lib $(TILE)/views/che_tile_ff.lib: $(TILE)/views/che_tile_%.lib: $(TILE)/6_final.odb flow/tile/views.tcl constraints/che_tile_func.sdc
+$(TILE)/views/che_tile_tt.lib $(TILE)/views/che_tile_ff.lib: $(TILE)/views/che_tile_%.lib: $(TILE_VIEW_INPUTS)
 	$(call layout,flow/tile/views.tcl,$(TILE)/logs/5_views_$*.log)
+	python3 scripts/merge_scan_arcs.py $(TILE)/views/che_tile_$*_func.lib $(TILE)/views/che_tile_$*_scan.lib \
+	  $@ $(TILE_VIEW_PINS)
+
+# the merge refuses a scan model that lacks the scan arcs
+.PHONY: test-view-merge
+test-view-merge:
+	mkdir -p $(TILE)/logs
+	python3 scripts/merge_scan_arcs.py tests/cases/che_tile_view_no_scan_arcs.lib tests/cases/che_tile_view_no_scan_arcs.lib \
+	  $(TILE)/logs/test_view_merge.lib $(TILE_VIEW_PINS) > $(TILE)/logs/test_view_merge.log 2>&1; test $$? -eq 1
+	grep -q 'lacks 3 scan arcs' $(TILE)/logs/test_view_merge.log
+	@echo "view merge fails on tests/cases/che_tile_view_no_scan_arcs.lib"
 
 # the tile's own checks on the placed design, one target each
 TILE_CHECKS := floorplan slack_spread register_fanout slvt_share
@@ -132,7 +149,7 @@ function-tile:
 
 # continuous integration, the test command
 CI_STEPS := function-top function-tile simulate-top test-taps reset-check test-tile-checks test-top-checks ci-flow \
-  $(addprefix check-tile-,$(TILE_CHECKS)) equivalence-tile views-tile early-tile own-checks-tile \
+  $(addprefix check-tile-,$(TILE_CHECKS)) equivalence-tile views-tile test-view-merge early-tile own-checks-tile \
   place-top checks-top check-top-register_fanout check-top-slvt_share early-top check-reset-netlist test-own-checks
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

@@ -53,6 +53,13 @@ set_output_delay {*}$compute -min 0 [get_ports $scan_out_compute]
 set_output_delay {*}$fabric -max 100 [get_ports {scan_out[71]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[71]}]
 
+# The tiles' timing views cannot carry the scan_en constant to their scan outputs, so
+# chains 0 to 63 keep a path from each tile's clock. Here scan_en is low and the tiles
+# hold those outputs at 0 (the bench checks it every cycle); in shift mode they change
+# once a 10 ns shift cycle, so they are given ten compute cycles.
+set_multicycle_path 10 -setup -to [get_ports [lrange $scan_out_compute 0 63]]
+set_multicycle_path 9 -hold -to [get_ports [lrange $scan_out_compute 0 63]]
+
 # clk and hclk are asynchronous. Every path between them ends on a two-flop
 # synchronizer or on data held stable under a synchronized request, so it is
 # bounded to one compute period and has no hold check.

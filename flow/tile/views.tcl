@@ -38,7 +38,14 @@ read_spef $views/${design}_${corner}.spef
 report_clock_skew > $views/${design}_${corner}_clock.rpt
 report_clock_latency > $views/${design}_${corner}_latency.rpt
 
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+# functional arcs, with scan_en held at 0
+write_timing_model -library_name ${design}_$corner $views/${design}_${corner}_func.lib
+
+# Held at 0, scan_en blocks every arc to scan_out and has no checks of its own. The scan
+# ports are timed again with it free, and the make rule takes only their pins from this
+# model into the view, so that the functional arcs stay those of the held timing.
+unset_case_analysis [get_ports scan_en]
+write_timing_model -library_name ${design}_$corner $views/${design}_${corner}_scan.lib
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
