@@ -200,8 +200,10 @@ detailed_placement
 set_dont_touch [get_cells $hand_cells]
 set_dont_touch [get_nets $hand_nets]
 
-# the trunk and the channel tree run at twice the width and spacing, which halves their resistance
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The trunk and the channel tree get twice the spacing, against coupling. A wider wire is
+# left out: 0.064 um is no legal M6 or M7 width, so the router drew it at minimum width,
+# and the extraction rules give a 0.16 um wire the same resistance a micron as a thin one.
+create_ndr -name clock_trunk -spacing {M6:M7 0.064}
 foreach name $hand_nets {
   if {![string match clk_leaf* $name]} {
     assign_ndr -ndr clock_trunk -net $name
