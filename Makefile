@@ -106,7 +106,7 @@ checks-tile: $(addprefix check-tile-,$(TILE_CHECKS))
 check-tile-%: $(TILE_PLACED)
 	mkdir -p $(TILE)/logs
 	DEF=$(TILE_PLACED) $(OPENROAD) $(firstword $(wildcard scripts/che_tile_$*.tcl scripts/$*.tcl)) > $(TILE)/logs/check_$*.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|Error)|^  |^(stage|spread|SLVT|registers|die|utilization|scan) ' $(TILE)/logs/check_$*.log; \
+	grep -E '^(PASS|FAIL|Error|note)|^  |^(stage|spread|SLVT|registers|die|utilization|scan) ' $(TILE)/logs/check_$*.log; \
 	exit $$status
 
 # each check fails on its bad case
@@ -120,6 +120,10 @@ test-tile-checks:
 	  grep -q '^FAIL' $(TILE)/logs/test_$$check.log || { echo "check $$check broke on its bad case"; exit 1; }; \
 	  echo "check $$check fails on tests/cases/che_tile_$${pair##*:}.def"; \
 	done
+	grep -q '^FAIL: .* above 24 sinks' $(TILE)/logs/test_register_fanout.log
+	DEF=tests/cases/che_tile_slvt_heavy.def $(OPENROAD) scripts/register_fanout.tcl > $(TILE)/logs/test_register_fanout_missing.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL: no register of' $(TILE)/logs/test_register_fanout_missing.log
+	@echo "check register_fanout fails on a layout without its registers (tests/cases/che_tile_slvt_heavy.def)"
 
 # constraints and taps of the placed tile, by the sign-off command
 early-tile: $(TILE_PLACED)

@@ -233,7 +233,56 @@ Timing budgets
      - 1000 ps
      - ``set_max_delay``, clock latency ignored
 
-The port registers stand within a few microns of their pins and are not gated, and their clock arrival lies within 30 ps of the mean. The tile's own port budgets are derived in the tile budget document.
+The port registers stand within a few microns of their pins and are not gated. Their clock arrival is held to the sign-off clock check at each level, which for ASAP7 allows 5% of the period or 30 ps from the mean. The tile's own port budgets are derived in the tile budget document.
+
+Broadcast registers
+-------------------
+
+The coefficient word and the beat control reach all sixteen tiles through the same tree of cloned registers. No register of the table below drives more than 24 sinks. A sink is an input pin of a cell or macro or an output port, counted through the buffers and inverters that the layout inserts, so a tile's pin counts once at the top. The limit holds in the placed and in the routed layout of each level. Registers off these paths, such as the synchronized compute reset, are not bound by it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Register
+     - Edge
+     - Function
+   * - top
+     - ``u_bcast.region_valid``, ``region_sop``, ``region_last``, ``region_first``, ``region_variant``
+     - 1
+     - beat control for the tiles of each region: valid, the port switch at a burst's first beat, the sweep flags and the window variant
+   * - top
+     - ``u_coef_store.read_valid_3``, ``u_coef_store.read_sram_3``
+     - 3
+     - valid of the coefficient read, which enables the output register's clock gate, and the SRAM select, one copy for each ten bits of the word
+   * - top
+     - ``u_coef_store.coef_word``, ``u_coef_store.coef_valid``
+     - 4
+     - SRAM output register, and its valid, which enables the clock gates of the regional copies
+   * - top
+     - ``u_bcast.g_region[r].region_coef``
+     - 5
+     - coefficient copy of region ``r``, for tiles ``4r`` to ``4r+3``
+   * - tile
+     - ``u_delay_line.valid``
+     - 2 to 9
+     - beat valid along the delay line, which enables the next position's clock gate and, at position 3, the coefficient input register's
+   * - tile
+     - ``u_delay_line.line_control[p].beat_control``, ``beat_variant``
+     - 2 to 5
+     - sop, last and first flags and the window variant along the delay line
+   * - tile
+     - ``u_fir.coefficient``
+     - 6
+     - coefficient input register
+   * - tile
+     - ``u_fir.coefficient_copy``
+     - 7
+     - one copy of the five coefficients for each multiplier
+   * - tile
+     - ``u_fir.tap_multipliers[t].half_multiplier[h].u_multiplier.first_coefficient``, ``second_coefficient``
+     - 8, 9
+     - coefficient bits of the multiplier's later partial-product rows
 
 Floorplan and power
 -------------------

@@ -1,19 +1,17 @@
-# own checks on netlists and layouts: flat timing, scan shift, reset of the netlist and
-# port-register skew. Inputs are variables, so that a later layout of the top can be named.
+# own checks on netlists and layouts: flat timing, scan shift and reset of the netlist.
+# Inputs are variables, so that a later layout of the top can be named.
 CHECKS ?= build/checks
-STA := sta -no_init -no_splash -threads $(THREADS) -exit
+FLAT_TIMING = $(PNR) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # the routed tile
 TILE_NETLIST ?= $(TILE)/6_final.v
-TILE_ROUTED ?= $(TILE)/6_final.def
 TILE_SPEF ?= $(TILE)/6_final.spef
 TILE_STITCHED ?= $(TILE)/4_1_stitch.def
 
 # the top as far as it is built: placed until its routed netlist and parasitics exist
 TOP_NETLIST ?= $(firstword $(wildcard $(TOP)/6_final.v) $(TOP)/5_place.v)
-TOP_ROUTED ?= $(TOP)/6_final.def
 TOP_PLACED ?= $(TOP)/5_place.def
 TOP_SPEF ?= $(wildcard $(TOP)/6_final.spef)
 TOP_STITCHED ?= $(firstword $(wildcard $(TOP)/4_1_stitch.def) $(TOP_PLACED))
@@ -26,7 +24,7 @@ TOP_MACRO_LIBS_SS = $(TILE_VIEWS)/che_tile_ss.lib $(PLATFORM_LIB)/fakeram_256x64
 .PHONY: own-checks-tile own-checks-top test-own-checks
 
 # a check's findings and verdict from its log, with its exit status
-verdict = status=$$?; grep -E '^(PASS|FAIL|note|setup|hold|nets|drivers|clk|hclk|che_[a-z]+:)' $(1); exit $$status
+verdict = status=$$?; grep -E '^(PASS|FAIL|note|setup|hold|pins|drivers|che_[a-z]+:)' $(1); exit $$status
 
 # flat timing: the tile alone, and the top with every tile linked from its netlist
 FLAT_CASES := $(foreach mode,func shift,$(foreach corner,ss ff,$(mode)-$(corner)))
@@ -34,9 +32,9 @@ FLAT_CASES := $(foreach mode,func shift,$(foreach corner,ss ff,$(mode)-$(corner)
 
 $(addprefix flat-timing-tile-,$(FLAT_CASES)): flat-timing-tile-%:
 	mkdir -p $(CHECKS)/tile/flat
-	DESIGN=che_tile NETLISTS="$(TILE_NETLIST)" TOP_SPEF=$(TILE_SPEF) SDC=constraints/che_tile_$(word 1,$(subst -, ,$*)).sdc \
+	DESIGN=che_tile NETLISTS="$(TILE_NETLIST)" SPEF=$(TILE_SPEF) SDC=constraints/che_tile_$(word 1,$(subst -, ,$*)).sdc \
 	  CORNER=$(word 2,$(subst -, ,$*)) REPORTS=$(CHECKS)/tile/flat/$* \
-	  $(STA) scripts/flat_timing.tcl > $(CHECKS)/tile/flat/$*.log 2>&1; $(call verdict,$(CHECKS)/tile/flat/$*.log)
+	  $(FLAT_TIMING) > $(CHECKS)/tile/flat/$*.log 2>&1; $(call verdict,$(CHECKS)/tile/flat/$*.log)
 
 # Until the top is routed, its wires are estimated from placement and its clocks are ideal.
 $(addprefix flat-timing-,$(FLAT_CASES)): flat-timing-%:
@@ -46,9 +44,9 @@ $(addprefix flat-timing-,$(FLAT_CASES)): flat-timing-%:
 	  MACRO_LEFS="$(TOP_MACRO_VIEWS)" MACRO_LIBS="$(TOP_MACRO_LIBS_SS)" $(OPENROAD) scripts/estimated_spef.tcl \
 	  > $(CHECKS)/top/flat/$*.estimated.log 2>&1 || (tail -20 $(CHECKS)/top/flat/$*.estimated.log; echo "FAIL: no estimate of the top's wires"; false))
 	DESIGN=che_top NETLISTS="$(TILE_NETLIST) $(TOP_NETLIST)" BLOCK=che_tile BLOCK_SPEF=$(TILE_SPEF) \
-	  TOP_SPEF=$(or $(TOP_SPEF),$(CHECKS)/top/flat/$*.estimated.spef) CLOCK_TREE=$(if $(TOP_SPEF),1,0) \
+	  SPEF=$(or $(TOP_SPEF),$(CHECKS)/top/flat/$*.estimated.spef) CLOCK_TREE=$(if $(TOP_SPEF),1,0) \
 	  SDC=$(TOP_CONSTRAINTS)/che_top_$(word 1,$(subst -, ,$*)).sdc CORNER=$(word 2,$(subst -, ,$*)) REPORTS=$(CHECKS)/top/flat/$* \
-	  $(STA) scripts/flat_timing.tcl > $(CHECKS)/top/flat/$*.log 2>&1; $(call verdict,$(CHECKS)/top/flat/$*.log)
+	  $(FLAT_TIMING) > $(CHECKS)/top/flat/$*.log 2>&1; $(call verdict,$(CHECKS)/top/flat/$*.log)
 
 # cell models for simulation, from the Liberty functions and the project's clock gate
 $(CHECKS)/models/cells.v: flow/common/platform.tcl scripts/cell_models.tcl tb/models/ICGx1_ASAP7_75t_R.sv
@@ -101,30 +99,32 @@ check-reset-netlist: $(CHECKS)/models/cells.v
 	$(call simulate,$(CHECKS)/top/reset_check.f,che_reset_check_netlist_tb,$(CHECKS)/top/reset_check.log,)
 	@echo "PASS: no control output of $(TOP_NETLIST) and no st_valid of $(TILE_NETLIST) is unknown after reset"
 
-# clock arrival at the port registers, at each corner
-.PHONY: check-port-register-skew-tile check-port-register-skew-top
-check-port-register-skew-tile: check-port-register-skew-tile-ss check-port-register-skew-tile-ff
-check-port-register-skew-top: check-port-register-skew-top-ss check-port-register-skew-top-ff
+# the bench's reset runs on the netlists of the top and the tiles, in four states. The top's
+# netlist is the routed one here, never the placed one, and a missing netlist fails.
+NETLIST_RUNS := $(shell python3 -c 'import json; print(*[i for i, a in enumerate(json.load(open("designs/che_top.json"))["bench"]["plusargs"]) if "reset" in a])')
+NETLIST_LOGS = $(foreach run,$(NETLIST_RUNS),$(CHECKS)/netlist/run_$(run).log)
+NETLIST_TIME_LIMIT ?= 3600
+.PHONY: simulate-netlist $(NETLIST_LOGS)
 
-check-port-register-skew-tile-%:
-	mkdir -p $(CHECKS)/tile
-	DEF=$(TILE_ROUTED) SDC=constraints/che_tile_func.sdc SPEF=$(TILE_SPEF) CORNER=$* SPEF_REPORT=$(CHECKS)/tile/port_register_skew_$*.annotation.rpt \
-	  $(OPENROAD) scripts/port_register_skew.tcl > $(CHECKS)/tile/port_register_skew_$*.log 2>&1; \
-	  $(call verdict,$(CHECKS)/tile/port_register_skew_$*.log)
+simulate-netlist: TOP_NETLIST = $(TOP)/6_final.v
+simulate-netlist: $(NETLIST_LOGS)
+	$(if $(NETLIST_RUNS),,@echo "FAIL: no reset run among the bench's plusargs"; exit 1)
+	@echo "PASS: bench runs $(NETLIST_RUNS) on $(TOP_NETLIST) with $(TILE_NETLIST)"
 
-check-port-register-skew-top-%:
-	mkdir -p $(CHECKS)/top
-	DEF=$(TOP_ROUTED) SDC=$(TOP_CONSTRAINTS)/che_top_func.sdc SPEF=$(TOP_SPEF) CORNER=$* MACRO_LEFS="$(TOP_MACRO_VIEWS)" \
-	  SPEF_REPORT=$(CHECKS)/top/port_register_skew_$*.annotation.rpt \
-	  MACRO_LIBS="$(TILE_VIEWS)/che_tile_$*.lib $(PLATFORM_LIB)/fakeram_256x64.lib $(PLATFORM_LIB)/fakeram_256x128.lib" \
-	  $(OPENROAD) scripts/port_register_skew.tcl > $(CHECKS)/top/port_register_skew_$*.log 2>&1; \
-	  $(call verdict,$(CHECKS)/top/port_register_skew_$*.log)
+$(NETLIST_LOGS): SIM := timeout $(NETLIST_TIME_LIMIT) $(SIM)
+$(NETLIST_LOGS): SIM_DIR := $(CHECKS)/sim
+$(NETLIST_LOGS): $(CHECKS)/netlist/run_%.log: $(CHECKS)/models/cells.v
+	@for netlist in $(TOP_NETLIST) $(TILE_NETLIST); do test -s $$netlist || { echo "FAIL: no netlist $$netlist"; exit 1; }; done
+	mkdir -p $(CHECKS)/netlist
+	printf '%s\n' $(CHECKS)/models/cells.v tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
+	  $(TILE_NETLIST) $(TOP_NETLIST) model/che_model.sv tb/che_bench_pkg.sv tb/che_top_tb.sv > $(CHECKS)/netlist/run_$*.f
+	$(call simulate,$(CHECKS)/netlist/run_$*.f,che_top_tb,$@,$(call bench_plusargs,$*))
 
-own-checks-tile: $(addprefix flat-timing-tile-,$(FLAT_CASES)) check-scan-shift-tile check-port-register-skew-tile
-own-checks-top: $(addprefix flat-timing-,$(FLAT_CASES)) check-scan-shift-top check-reset-netlist check-port-register-skew-top
+own-checks-tile: $(addprefix flat-timing-tile-,$(FLAT_CASES)) check-scan-shift-tile
+own-checks-top: $(addprefix flat-timing-,$(FLAT_CASES)) check-scan-shift-top check-reset-netlist simulate-netlist
 
-# Each check fails on its bad case with its own verdict, not a crash. The bad netlists and the
-# bad layout are made from the good ones, one connection or one cell changed.
+# Each check fails on its bad case with its own verdict, not a crash. The bad netlists and
+# parasitics are made from the good ones, one connection or one net left out.
 BAD := $(CHECKS)/bad
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 expect_fail = if $(1) > $(2) 2>&1; then echo "$(3) passed its bad case"; exit 1; fi; \
@@ -137,13 +137,19 @@ test-own-checks: $(CHECKS)/models/cells.v
 	$(call expect_fail,$(CHECK_MAKE) flat-timing-tile-func-ss \
 	  TILE_SPEF=tests/cases/missing.spef CHECKS=$(BAD),$(BAD)/flat_missing.out,flat timing,'^FAIL: cannot read')
 	mkdir -p $(BAD)/tile/flat
-	$(call expect_fail,DESIGN=che_tile NETLISTS="$(TILE_NETLIST)" TOP_SPEF=$(TILE_SPEF) SDC=tests/cases/che_tile_tight_clock.sdc \
-	  CORNER=ss REPORTS=$(BAD)/tile/flat/tight $(STA) scripts/flat_timing.tcl,$(BAD)/flat_tight.out,flat timing,'^FAIL: .*setup slack')
+	$(call expect_fail,DESIGN=che_tile NETLISTS="$(TILE_NETLIST)" SPEF=$(TILE_SPEF) SDC=tests/cases/che_tile_tight_clock.sdc \
+	  CORNER=ss REPORTS=$(BAD)/tile/flat/tight $(FLAT_TIMING),$(BAD)/flat_tight.out,flat timing,'^FAIL: .*setup slack')
+	python3 scripts/drop_spef_net.py $(TILE_SPEF) lane_valid $(BAD)/che_tile_no_lane_valid.spef
+	$(call expect_fail,$(CHECK_MAKE) flat-timing-tile-func-ss TILE_SPEF=$(BAD)/che_tile_no_lane_valid.spef \
+	  CHECKS=$(BAD),$(BAD)/flat_unannotated.out,flat timing,'^FAIL: .*drivers without parasitics')
+	$(call expect_fail,$(CHECK_MAKE) flat-timing-func-ss TILE_SPEF=$(BAD)/che_tile_no_lane_valid.spef \
+	  CHECKS=$(BAD),$(BAD)/flat_cut.out,flat timing,'^FAIL: .*edge pins missing from the parasitics')
 	python3 scripts/open_input.py $(TILE_NETLIST) "$$(awk '$$1 == "flop" && $$2 == 2 && $$3 == 300 {print $$5}' $(CHECKS)/tile/scan_chains.txt)" \
 	  SI $(BAD)/che_tile_cut_chain.v
 	$(call expect_fail,$(CHECK_MAKE) check-scan-shift-tile TILE_NETLIST=$(BAD)/che_tile_cut_chain.v \
 	  CHECKS=$(BAD),$(BAD)/scan_shift.out,scan shift,'^FAIL')
 	python3 scripts/open_input.py $(TOP_NETLIST) 'ls_ready$$_*' D $(BAD)/che_top_open_ready.v
 	$(call expect_fail,$(CHECK_MAKE) check-reset-netlist TOP_NETLIST=$(BAD)/che_top_open_ready.v CHECKS=$(BAD),$(BAD)/reset.out,reset check,'FAIL idle')
-	DEF=$(TILE_ROUTED) OUTPUT=$(BAD)/che_tile_slow_port_clock.def $(OPENROAD) tests/cases/che_tile_slow_port_clock.tcl > $(BAD)/slow_port_clock.log 2>&1
-	$(call expect_fail,$(CHECK_MAKE) check-port-register-skew-tile-ss TILE_ROUTED=$(BAD)/che_tile_slow_port_clock.def CHECKS=$(BAD),$(BAD)/skew.out,port-register skew,'^FAIL')
+	python3 scripts/open_input.py $(TOP_NETLIST) 'u_ahb_port.fabric_rst_n$$_DFF_P_' D $(BAD)/che_top_open_fabric_reset.v
+	$(call expect_fail,($(CHECK_MAKE) -k simulate-netlist TOP_NETLIST=$(BAD)/che_top_open_fabric_reset.v CHECKS=$(BAD); \
+	  status=$$?; cat $(BAD)/netlist/run_*.log; exit $$status),$(BAD)/netlist.out,netlist bench,'^BENCH FAIL')

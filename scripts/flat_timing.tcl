@@ -1,16 +1,14 @@
-# sta -exit scripts/flat_timing.tcl, with DESIGN, NETLISTS, SDC, CORNER (ss or ff) and REPORTS set;
-# BLOCK and BLOCK_SPEF name a hardened block whose every copy gets its own parasitics, and
-# TOP_SPEF the design's own. Without TOP_SPEF the design's nets are timed as ideal wires, and
-# with CLOCK_TREE set to 0 the clocks are ideal.
+# flat timing of a netlist with its parasitics, with DESIGN, NETLISTS, SDC, CORNER (ss or ff),
+# SPEF and REPORTS set; BLOCK and BLOCK_SPEF name a hardened block whose every copy is linked
+# from its netlist and gets its own parasitics. With CLOCK_TREE set to 0 the clocks are ideal.
 source flow/common/platform.tcl
 set design $::env(DESIGN)
 set corner $::env(CORNER)
 set reports $::env(REPORTS)
+set spef $::env(SPEF)
 set block [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : ""}]
 set block_spef [expr {[info exists ::env(BLOCK_SPEF)] ? $::env(BLOCK_SPEF) : ""}]
-set top_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : ""}]
 set clock_tree [expr {[info exists ::env(CLOCK_TREE)] ? $::env(CLOCK_TREE) : 1}]
-set unannotated_limit 10
 
 proc fail {message} {
   puts "FAIL: $message"
@@ -21,7 +19,7 @@ proc fail {message} {
 if {![info exists libs($corner)]} {
   fail "no corner $corner"
 }
-foreach file [concat $::env(NETLISTS) [list $::env(SDC) $block_spef $top_spef]] {
+foreach file [concat $::env(NETLISTS) [list $::env(SDC) $spef $block_spef]] {
   if {$file ne "" && ![file readable $file]} {
     fail "cannot read $file"
   }
@@ -66,21 +64,18 @@ if {$block ne ""} {
   if {![llength $copies]} {
     fail "no copy of $block in $design"
   }
-}
-if {[llength $copies]} {
   puts "$design: $leaves leaf cells, [llength $copies] copies of $block linked from their netlist"
 } else {
   puts "$design: $leaves leaf cells"
 }
 
-# parasitics: each copy of the block, then the design's own nets
+# The design's own parasitics go first. Each copy's parasitics are then added to the network
+# of the net outside each of its pins, so that a net across the block's edge is one network
+# through the pin's node. Read the other way round, the design's part of such a net would
+# replace the copy's part.
+read_spef $spef
 foreach copy $copies {
   read_spef -path [get_full_name $copy] $block_spef
-}
-if {$top_spef ne ""} {
-  read_spef $top_spef
-} else {
-  puts "note: no parasitics for the nets of $design itself, which are timed as ideal wires"
 }
 
 # constraints of one mode, clocks through their trees once the design has one
@@ -97,16 +92,89 @@ if {$clock_tree} {
   puts "note: clocks are ideal, because $design has no clock tree yet"
 }
 
-# the copy of the block that holds a pin, or "" for the design's own
-set copy_names [lmap copy $copies {string map {\\ {}} [get_full_name $copy]}]
-proc copy_of {name} {
-  set name [string map {\\ {}} $name]
-  foreach copy $::copy_names {
-    if {[string first "$copy/" $name] == 0} {
-      return $copy
+proc spef_text {file} {
+  set source [open $file]
+  set text [read $source]
+  close $source
+  return $text
+}
+
+proc name_map {text} {
+  set map [dict create]
+  foreach {line key name} [regexp -all -inline -line {^(\*\d+) (\S+)$} $text] {
+    dict set map $key $name
+  }
+  return $map
+}
+
+# a name of the file, through its name map and without escapes
+proc spef_name {token map} {
+  if {[dict exists $map $token]} {
+    set token [dict get $map $token]
+  }
+  return [string map {\\ {}} $token]
+}
+
+# a pattern for a name whose writer may have escaped any character but letters and digits
+proc name_pattern {name} {
+  set pattern ""
+  foreach character [split $name ""] {
+    if {[string is alnum $character] || $character eq "_"} {
+      append pattern $character
+    } else {
+      append pattern {\\?} "\\$character"
     }
   }
-  return ""
+  return $pattern
+}
+
+# The timer joins the two parts of a net across the block's edge at the pin's node, but its
+# annotation report does not see a part that is missing. Each edge pin with a net outside
+# must therefore be a node of the design's parasitics and a port of the block's, but for
+# ideal clocks, which take no wire.
+set edge_pins 0
+set missing {}
+if {[llength $copies]} {
+  set text [spef_text $block_spef]
+  set map [name_map $text]
+  set ports [dict create]
+  foreach {line port} [regexp -all -inline -line {^\*P (\S+) } $text] {
+    dict set ports [spef_name $port $map] 1
+  }
+
+  set text [spef_text $spef]
+  set map [name_map $text]
+  set keys [dict create]
+  dict for {key name} $map {
+    dict set keys [string map {\\ {}} $name] $key
+  }
+  foreach copy $copies {
+    set name [string map {\\ {}} [get_full_name $copy]]
+    set key [expr {[dict exists $keys $name] ? [dict get $keys $name] : $name}]
+    set nodes [dict create]
+    foreach {line pin} [regexp -all -inline -line "^\\*I [name_pattern $key]:(\\S+) " $text] {
+      dict set nodes [spef_name $pin $map] 1
+    }
+    foreach pin [get_pins -of_objects $copy] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] < 2} {
+        continue
+      }
+      set leaf [lindex [get_pins -quiet -of_objects $net -filter "is_hierarchical == false"] 0]
+      if {!$clock_tree && $leaf ne "" && [sta::is_clock $leaf]} {
+        continue
+      }
+      incr edge_pins
+      set port [string range [string map {\\ {}} [get_full_name $pin]] [string length $name/] end]
+      if {![dict exists $nodes $port]} {
+        lappend missing "$name/$port in [file tail $spef]"
+      }
+      if {![dict exists $ports $port]} {
+        lappend missing "$name/$port in [file tail $block_spef]"
+      }
+    }
+  }
+  unset text
 }
 
 proc has_loads {name} {
@@ -122,10 +190,9 @@ proc has_loads {name} {
   return [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
 }
 
-# Drivers that the parasitics leave out, but for nets without a load. A net across the
-# block's boundary keeps the parasitics of its driver's side only, so its loads on the other
-# side are missing by nature. Without the design's own parasitics only the block's nets count.
-# Ideal clocks take no wire, so clock nets are left out of the count then.
+# Every driver of a loaded net must reach each of its loads through parasitics. A load that
+# the driver's network misses is a net cut at the block's edge or a net that the parasitics
+# leave out. Ideal clocks take no wire, so their nets are left out then.
 report_parasitic_annotation -report_unannotated > $reports.annotation.rpt
 set ideal {}
 if {!$clock_tree} {
@@ -137,52 +204,38 @@ if {!$clock_tree} {
 }
 set source [open $reports.annotation.rpt]
 set unannotated {}
+set cut {}
 set section ""
-set driver ""
 foreach line [split [read $source] \n] {
   if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
     set section [expr {$partial eq "" ? "whole" : "partial"}]
     continue
   }
   set name [string trim $line]
-  if {$name eq ""} {
+  if {$name eq "" || [string match "  *" $line]} {
     continue
   }
-  if {$section eq "partial" && [string match "  *" $line]} {
-    if {$driver eq ""} {
-      continue
-    } elseif {[copy_of $name] ne [copy_of $driver]} {
-      dict set crossing $driver 1
-    } else {
-      lappend unannotated "$driver to $name"
-    }
-    continue
-  }
-  set driver $name
   set pin [get_pins -quiet $name]
-  if {($top_spef eq "" && [copy_of $name] eq "") || $name in $ideal || (!$clock_tree && [llength $pin] && [sta::is_clock $pin])} {
-    set driver ""
+  if {$name in $ideal || (!$clock_tree && [llength $pin] && [sta::is_clock $pin])} {
     continue
   }
-  if {$section eq "whole" && [has_loads $name]} {
-    if {[llength $pin] && [get_property $pin direction] eq "input"} {
-      dict set crossing $name 1
-    } else {
-      lappend unannotated $name
-    }
+  if {$section eq "partial"} {
+    lappend cut $name
+  } elseif {$section eq "whole" && [has_loads $name]} {
+    lappend unannotated $name
   }
 }
 close $source
 set listing [open $reports.unannotated.txt w]
-puts $listing [join $unannotated \n]
+puts $listing [join [concat $unannotated $cut] \n]
 close $listing
 if {[llength $copies]} {
-  set crossing_count [expr {[info exists crossing] ? [dict size $crossing] : 0}]
-  puts "nets across the boundary of $block, with their driver's side only: $crossing_count"
+  puts "pins on the edges of the copies of $block: $edge_pins, [llength $missing] of them missing from the parasitics"
 }
 puts "drivers of loaded nets without parasitics: [llength $unannotated]"
+puts "drivers with loads out of reach of their parasitics: [llength $cut]"
 
-# worst paths, and the worst that cross the block's boundary
+# worst paths, and the worst that cross the block's edge
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $reports.setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $reports.hold.rpt
 set setup [sta::worst_slack_cmd max]
@@ -198,13 +251,19 @@ if {[llength $copies]} {
     close $source
     set slacks [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack} $text]
     set worst [expr {[llength $slacks] ? [lindex $slacks 1] : "none"}]
-    puts "$kind across the boundary of $block: worst $worst ps"
+    puts "$kind across the edge of $block: worst $worst ps"
   }
 }
 
 set faults {}
-if {[llength $unannotated] > $unannotated_limit} {
+if {[llength $missing]} {
+  lappend faults "[llength $missing] edge pins missing from the parasitics, such as [lindex $missing 0]"
+}
+if {[llength $unannotated]} {
   lappend faults "[llength $unannotated] drivers without parasitics, such as [lindex $unannotated 0]"
+}
+if {[llength $cut]} {
+  lappend faults "[llength $cut] drivers with loads out of reach of their parasitics, such as [lindex $cut 0]"
 }
 if {$setup < 0} {
   lappend faults [format "setup slack %.1f ps" [sta::time_sta_ui $setup]]

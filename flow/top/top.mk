@@ -65,17 +65,18 @@ test-top-checks:
 	grep -q '^FAIL: [0-9]* port registers are out of place' $(TOP)/tests/port_registers.log
 	python3 scripts/check_top_floorplan.py tests/cases/missing.def tests/cases/che_top_tile.lef > $(TOP)/tests/unreadable.log; test $$? -eq 1
 	grep -q '^FAIL: cannot read' $(TOP)/tests/unreadable.log
+	DEF=tests/cases/che_top_far_registers.def MACRO_LEFS=tests/cases/che_top_tile.lef \
+	  $(OPENROAD) scripts/register_fanout.tcl > $(TOP)/tests/register_fanout.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL: no register of u_coef_store' $(TOP)/tests/register_fanout.log
 
-# SLVT share of the top's own cells, and fanout of the registers on the broadcast paths:
-# the coefficient word, the beat control and valid, the lane feeds and the tile reset
+# SLVT share of the top's own cells, and fanout of the registers on the broadcast paths
 TOP_MACRO_LEFS = $(TILE_VIEWS)/che_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
-BROADCAST_REGISTERS := u_coef_store.* u_bcast.* u_hdr_seq.* g_tile*
 .PHONY: check-top-register_fanout check-top-slvt_share
 check-top-register_fanout: $(TOP)/5_place.odb
-	MACRO_LEFS="$(TOP_MACRO_LEFS)" REGISTERS="$(BROADCAST_REGISTERS)" DEF=$(TOP_CHECKED) \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" DEF=$(TOP_CHECKED) \
 	  $(OPENROAD) scripts/register_fanout.tcl > $(TOP)/logs/check_register_fanout.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|Error)|^  |^registers' $(TOP)/logs/check_register_fanout.log; exit $$status
+	grep -E '^(PASS|FAIL|Error|note)|^  |^registers' $(TOP)/logs/check_register_fanout.log; exit $$status
 
 check-top-slvt_share: $(TOP)/5_place.odb
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" DEF=$(TOP_CHECKED) \

@@ -108,7 +108,7 @@ TRACKS Y 225 DO 76 STEP 270 LAYER M2 ;
 TRACKS Y 270 DO 75 STEP 270 LAYER M2 ;
 TRACKS X 9 DO 570 STEP 36 LAYER M1 ;
 TRACKS Y 9 DO 570 STEP 36 LAYER M1 ;
-COMPONENTS 31 ;
+COMPONENTS 37 ;
     - g0 AND2x2_ASAP7_75t_R ;
     - g1 AND2x2_ASAP7_75t_R ;
     - g10 AND2x2_ASAP7_75t_R ;
@@ -140,6 +140,12 @@ COMPONENTS 31 ;
     - g8 AND2x2_ASAP7_75t_R ;
     - g9 AND2x2_ASAP7_75t_R ;
     - u_fir.coefficient\[0\]\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_R ;
+    - u_fir.coefficient_copy\[0\]\[0\]\[0\]$_DFF_P_ DFFHQNx1_ASAP7_75t_R ;
+    - u_fir.tap_multipliers\[0\].half_multiplier\[0\].u_multiplier.first_coefficient\[1\]$_DFF_P_ DFFHQNx1_ASAP7_75t_R ;
+    - u_fir.tap_multipliers\[0\].half_multiplier\[0\].u_multiplier.second_coefficient$_DFF_P_ DFFHQNx1_ASAP7_75t_R ;
+    - u_delay_line.valid\[0\]$_SDFF_PP0_ DFFHQNx1_ASAP7_75t_R ;
+    - u_delay_line.line_control\[0\].beat_control\[0\]$_SDFF_PP0_ DFFHQNx1_ASAP7_75t_R ;
+    - u_delay_line.line_control\[0\].beat_variant\[0\]$_SDFF_PP0_ DFFHQNx1_ASAP7_75t_R ;
 END COMPONENTS
 PINS 175 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -843,8 +849,14 @@ PINS 175 ;
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + PLACED ( 11436 42 ) N ;
 END PINS
-NETS 176 ;
-    - clk ( PIN clk ) ( u_fir.coefficient\[0\]\[0\]$_DFF_P_ CLK ) + USE SIGNAL ;
+NETS 182 ;
+    - clk ( PIN clk ) ( u_fir.coefficient\[0\]\[0\]$_DFF_P_ CLK )
+      ( u_fir.coefficient_copy\[0\]\[0\]\[0\]$_DFF_P_ CLK )
+      ( u_fir.tap_multipliers\[0\].half_multiplier\[0\].u_multiplier.first_coefficient\[1\]$_DFF_P_ CLK )
+      ( u_fir.tap_multipliers\[0\].half_multiplier\[0\].u_multiplier.second_coefficient$_DFF_P_ CLK )
+      ( u_delay_line.valid\[0\]$_SDFF_PP0_ CLK )
+      ( u_delay_line.line_control\[0\].beat_control\[0\]$_SDFF_PP0_ CLK )
+      ( u_delay_line.line_control\[0\].beat_variant\[0\]$_SDFF_PP0_ CLK ) + USE SIGNAL ;
     - coef_data[0] ( PIN coef_data[0] ) ( u_fir.coefficient\[0\]\[0\]$_DFF_P_ D ) + USE SIGNAL ;
     - coef_data[10] ( PIN coef_data[10] ) + USE SIGNAL ;
     - coef_data[11] ( PIN coef_data[11] ) + USE SIGNAL ;
@@ -937,7 +949,7 @@ NETS 176 ;
     - est_data[7] ( PIN est_data[7] ) + USE SIGNAL ;
     - est_data[8] ( PIN est_data[8] ) + USE SIGNAL ;
     - est_data[9] ( PIN est_data[9] ) + USE SIGNAL ;
-    - lane_data[0] ( PIN lane_data[0] ) ( g0 B ) + USE SIGNAL ;
+    - lane_data[0] ( PIN lane_data[0] ) ( u_fir.coefficient_copy\[0\]\[0\]\[0\]$_DFF_P_ D ) + USE SIGNAL ;
     - lane_data[10] ( PIN lane_data[10] ) ( g10 B ) + USE SIGNAL ;
     - lane_data[11] ( PIN lane_data[11] ) ( g11 B ) + USE SIGNAL ;
     - lane_data[12] ( PIN lane_data[12] ) ( g12 B ) + USE SIGNAL ;
@@ -948,7 +960,7 @@ NETS 176 ;
     - lane_data[17] ( PIN lane_data[17] ) ( g17 B ) + USE SIGNAL ;
     - lane_data[18] ( PIN lane_data[18] ) ( g18 B ) + USE SIGNAL ;
     - lane_data[19] ( PIN lane_data[19] ) ( g19 B ) + USE SIGNAL ;
-    - lane_data[1] ( PIN lane_data[1] ) ( g1 B ) + USE SIGNAL ;
+    - lane_data[1] ( PIN lane_data[1] ) ( u_fir.tap_multipliers\[0\].half_multiplier\[0\].u_multiplier.first_coefficient\[1\]$_DFF_P_ D ) + USE SIGNAL ;
     - lane_data[20] ( PIN lane_data[20] ) ( g20 B ) + USE SIGNAL ;
     - lane_data[21] ( PIN lane_data[21] ) ( g21 B ) + USE SIGNAL ;
     - lane_data[22] ( PIN lane_data[22] ) ( g22 B ) + USE SIGNAL ;
@@ -959,12 +971,12 @@ NETS 176 ;
     - lane_data[27] ( PIN lane_data[27] ) ( g27 B ) + USE SIGNAL ;
     - lane_data[28] ( PIN lane_data[28] ) ( g28 B ) + USE SIGNAL ;
     - lane_data[29] ( PIN lane_data[29] ) ( g29 B ) + USE SIGNAL ;
-    - lane_data[2] ( PIN lane_data[2] ) ( g2 B ) + USE SIGNAL ;
+    - lane_data[2] ( PIN lane_data[2] ) ( u_fir.tap_multipliers\[0\].half_multiplier\[0\].u_multiplier.second_coefficient$_DFF_P_ D ) + USE SIGNAL ;
     - lane_data[30] ( PIN lane_data[30] ) + USE SIGNAL ;
     - lane_data[31] ( PIN lane_data[31] ) + USE SIGNAL ;
-    - lane_data[3] ( PIN lane_data[3] ) ( g3 B ) + USE SIGNAL ;
-    - lane_data[4] ( PIN lane_data[4] ) ( g4 B ) + USE SIGNAL ;
-    - lane_data[5] ( PIN lane_data[5] ) ( g5 B ) + USE SIGNAL ;
+    - lane_data[3] ( PIN lane_data[3] ) ( u_delay_line.valid\[0\]$_SDFF_PP0_ D ) + USE SIGNAL ;
+    - lane_data[4] ( PIN lane_data[4] ) ( u_delay_line.line_control\[0\].beat_control\[0\]$_SDFF_PP0_ D ) + USE SIGNAL ;
+    - lane_data[5] ( PIN lane_data[5] ) ( u_delay_line.line_control\[0\].beat_variant\[0\]$_SDFF_PP0_ D ) + USE SIGNAL ;
     - lane_data[6] ( PIN lane_data[6] ) ( g6 B ) + USE SIGNAL ;
     - lane_data[7] ( PIN lane_data[7] ) ( g7 B ) + USE SIGNAL ;
     - lane_data[8] ( PIN lane_data[8] ) ( g8 B ) + USE SIGNAL ;
@@ -1024,5 +1036,11 @@ NETS 176 ;
     - st_data[8] ( PIN st_data[8] ) ( g8 Y ) + USE SIGNAL ;
     - st_data[9] ( PIN st_data[9] ) ( g9 Y ) + USE SIGNAL ;
     - st_valid ( PIN st_valid ) + USE SIGNAL ;
+    - copy_q0 ( u_fir.coefficient_copy\[0\]\[0\]\[0\]$_DFF_P_ QN ) ( g0 B ) + USE SIGNAL ;
+    - copy_q1 ( u_fir.tap_multipliers\[0\].half_multiplier\[0\].u_multiplier.first_coefficient\[1\]$_DFF_P_ QN ) ( g1 B ) + USE SIGNAL ;
+    - copy_q2 ( u_fir.tap_multipliers\[0\].half_multiplier\[0\].u_multiplier.second_coefficient$_DFF_P_ QN ) ( g2 B ) + USE SIGNAL ;
+    - copy_q3 ( u_delay_line.valid\[0\]$_SDFF_PP0_ QN ) ( g3 B ) + USE SIGNAL ;
+    - copy_q4 ( u_delay_line.line_control\[0\].beat_control\[0\]$_SDFF_PP0_ QN ) ( g4 B ) + USE SIGNAL ;
+    - copy_q5 ( u_delay_line.line_control\[0\].beat_variant\[0\]$_SDFF_PP0_ QN ) ( g5 B ) + USE SIGNAL ;
 END NETS
 END DESIGN
