@@ -240,16 +240,16 @@ Power grid
      - over each SRAM, the first 1.35 um from its west edge
    * - M8
      - horizontal straps
-     - 0.8 um
-     - 5.4 um
+     - 2.0 um
+     - 6.0 um
      - whole die
    * - M9
      - vertical straps, the supply pins
-     - 1.6 um
+     - 4.0 um
      - 50 um
      - whole die, VDD at x = 12.5 + 50k um, VSS 25 um east of it
 
-The rails reach M5 by via stacks at every strap, and the M5 straps of the strips and of the tiles (the tiles' supply pins) reach M8 by stacks through M6 and M7. The M8 pitch puts a VDD and a VSS strap over every 5.4 um of height, so the 8.64 um channel between the rows and the north strip are fed as well as the tiles. The upright SRAMs' supply stripes run east to west on M4, so the M5 straps of each SRAM's own grid cross every stripe and are joined to it by a via at each crossing. Six pairs of these straps lie over each SRAM, at least 1.29 um inside its vertical edges, and each is lifted to every M8 strap that passes over it by the same stacks as the tiles' straps. The SRAM grid has a halo of 2.0 um at its sides, so no strap of the strips runs along a pin edge. Cut arrays from V5 to V7 are drawn at a pitch of 0.078 um and V8 at 0.114 um to keep the kit's cut spacing.
+The rails reach M5 by via stacks at every strap, and the M5 straps of the strips and of the tiles (the tiles' supply pins) reach M8 by stacks through M6 and M7. The M8 pitch puts a VDD and a VSS strap over every 6.0 um of height, so the 8.64 um channel between the rows and the north strip are fed as well as the tiles. Each stack from M5 to M8 has at most eight rows of cuts, which keeps its M6 pad 0.60 um tall, under the 0.64 um greatest width of M6. The upright SRAMs' supply stripes run east to west on M4, so the M5 straps of each SRAM's own grid cross every stripe and are joined to it by a via at each crossing. Six pairs of these straps lie over each SRAM, at least 1.29 um inside its vertical edges, and each is lifted to every M8 strap that passes over it by the same stacks as the tiles' straps. The SRAM grid has a halo of 2.0 um at its sides, so no strap of the strips runs along a pin edge. Cut arrays from V5 to V7 are drawn at a pitch of 0.078 um and V8 at 0.114 um to keep the kit's cut spacing.
 
 The SoC feeds the M9 straps from bumps on a 50 um pitch for each rail, with the two rails offset by 25 um in both directions:
 
@@ -264,6 +264,30 @@ The SoC feeds the M9 straps from bumps on a 50 um pitch for each rail, with the 
      - x = 37.5 + 50i, y = 47.2 + 50j
 
 For static IR analysis each bump is taken as three points 8 um apart along its strap, under a pad of 16 um. ``make bumps-top`` writes these points for the die of the current floorplan into the sign-off configuration. The top is allowed 1.5% of static drop and each tile 0.5%. The SRAMs draw 4 mW (256x64) and 7 mW (256x128).
+
+The widths of M8 and M9 follow from where the current goes. The sign-off power run counts the four SRAMs at 6.8 mW each for the 256x64 and 9.8 mW for the 256x128 (their Liberty power and the specification's allowance), about 30 mW in the end column, and the tiles at their own run's power. The last VDD strap stands at x = 612.5 um, so the SRAMs of the east sub-column, 9 to 28 um further east, draw their supply sideways along M8 and then along M9 to the nearest bump, and that is where the drop is largest. Neither layer carries signals, so both are made as wide as their rules allow with room for the other rail. On the routed top of run r10, with the bumps as above, the worst VDD drop at those SRAMs was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 straps
+     - M9 straps
+     - Worst VDD drop
+     - Worst VSS drop
+   * - 0.8 um, 5.4 um pitch
+     - 1.6 um
+     - 15.9 mV (2.28%)
+     - 7.0 mV (1.0%)
+   * - 2.0 um, 6.0 um pitch
+     - 1.6 um
+     - 11.2 mV (1.61%)
+     - 5.7 mV (0.81%)
+   * - 2.0 um, 6.0 um pitch
+     - 4.0 um
+     - 7.9 mV (1.13%)
+     - 4.1 mV (0.59%)
+
+Widening M8 takes the sideways resistance down by 2.5 times and removes 4.7 mV, and widening M9 removes another 3.3 mV along the strap to the bumps. A strap of 8 um no longer fits the east VSS strap at x = 637.5 um inside the die, so 4 um is kept. The grid then leaves 0.37% of the top's 1.5% share unused.
 
 Clock
 -----

@@ -3,7 +3,7 @@ source flow/top/plan.tcl
 set_thread_count 8
 
 source flow/top/libraries.tcl
-read_db $build/5_eco.odb
+read_db $build/5_eco_setup.odb
 
 write_db $build/6_final.odb
 write_def $build/6_final.def

@@ -31,7 +31,7 @@ $(TOP)/2_scan.odb: $(TOP)/1_floorplan.odb flow/top/scan_swap.tcl
 $(TOP)/3_pins.odb: $(TOP)/2_scan.odb flow/top/pins.tcl
 	$(call layout,flow/top/pins.tcl,$(TOP)/logs/3_pins.log)
 
-$(TOP)/4_pdn.odb: $(TOP)/3_pins.odb flow/top/pdn.tcl
+$(TOP)/4_pdn.odb: $(TOP)/3_pins.odb flow/top/pdn.tcl flow/top/grid.tcl
 	$(call layout,flow/top/pdn.tcl,$(TOP)/logs/4_pdn.log)
 
 $(TOP)/5_place.odb: $(TOP)/4_pdn.odb flow/top/place.tcl flow/top/port_registers.tcl
@@ -136,7 +136,17 @@ $(TOP)/%.spef: $(TOP)/%.def flow/top/extract.tcl $(TOP_MACRO_LEFS)
 $(TOP)/5_eco.odb $(TOP)/5_eco.def &: $(TOP)/5_route.odb $(TOP)/5_route.spef flow/top/eco.tcl $(TILE_VIEWS)/che_tile_ff.lib
 	$(call layout,flow/top/eco.tcl,$(TOP)/logs/5_eco.log)
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_eco.odb flow/top/final.tcl
+# setup at the slow corner on the extracted routes, for the few stream inputs that the hold
+# passes padded past it
+$(TOP)/reports/5_eco_setup_hold.tsv: export CORNER = ff
+$(TOP)/reports/5_eco_setup_hold.tsv: $(TOP)/5_eco.odb $(TOP)/5_eco.spef flow/top/eco_setup.tcl $(TILE_VIEWS)/che_tile_ff.lib $(TOP_SDC)
+	$(call layout,flow/top/eco_setup.tcl,$(TOP)/logs/5_eco_setup_ff.log)
+
+$(TOP)/5_eco_setup.odb $(TOP)/5_eco_setup.def: export CORNER = ss
+$(TOP)/5_eco_setup.odb $(TOP)/5_eco_setup.def &: $(TOP)/reports/5_eco_setup_hold.tsv $(TILE_VIEWS)/che_tile_ss.lib
+	$(call layout,flow/top/eco_setup.tcl,$(TOP)/logs/5_eco_setup.log)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_eco_setup.odb flow/top/final.tcl
 	$(call layout,flow/top/final.tcl,$(TOP)/logs/6_final.log)
 
 # extracted timing by mode and corner
