@@ -141,6 +141,7 @@ ci-flow: place-tile
 
 -include flow/top/top.mk
 include flow/checks.mk
+include flow/handoff/handoff.mk
 
 # function checks by the sign-off command, each in its own folder; coverage and mutants
 # are taken over both levels by the top's bench
@@ -153,7 +154,7 @@ function-tile:
 
 # continuous integration, the test command
 CI_STEPS := function-top function-tile simulate-top test-taps reset-check test-tile-checks test-top-checks ci-flow \
-  $(addprefix check-tile-,$(TILE_CHECKS)) equivalence-tile views-tile test-view-merge early-tile own-checks-tile \
+  $(addprefix check-tile-,$(TILE_CHECKS)) equivalence-tile views-tile test-view-merge test-handoff-checks early-tile own-checks-tile \
   place-top checks-top check-top-register_fanout check-top-slvt_share early-top check-reset-netlist test-own-checks
 ci:
 	scripts/run_steps.sh $(CI_STEPS)

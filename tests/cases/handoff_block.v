@@ -1,0 +1,8 @@
+module che_block (clk,
+    d,
+    q);
+ input clk;
+ input [1:0] d;
+ output q;
+
+endmodule
