@@ -39,7 +39,7 @@ $(TILE)/2_scan.odb: $(TILE)/1_floorplan.odb flow/tile/scan_swap.tcl
 $(TILE)/3_pdn.odb: $(TILE)/2_scan.odb flow/tile/pdn.tcl
 	$(call layout,flow/tile/pdn.tcl,$(TILE)/logs/3_pdn.log)
 
-$(TILE)/4_place.odb $(TILE)/4_place.def $(TILE)/4_place.v &: $(TILE)/3_pdn.odb flow/tile/place.tcl
+$(TILE)/4_place.odb $(TILE)/4_place.def $(TILE)/4_place.v &: $(TILE)/3_pdn.odb flow/tile/place.tcl flow/tile/stages.tcl tools/hooks.tcl
 	$(call layout,flow/tile/place.tcl,$(TILE)/logs/4_place.log)
 
 # scan chains, clock tree, routing and the final layout
@@ -52,7 +52,7 @@ gds-tile: $(TILE)/6_final.gds
 $(TILE)/4_1_stitch.odb $(TILE)/4_1_stitch.def &: $(TILE)/4_place.odb flow/tile/scan_stitch.tcl
 	$(call layout,flow/tile/scan_stitch.tcl,$(TILE)/logs/4_1_stitch.log)
 
-$(TILE)/4_2_cts.odb $(TILE)/4_2_cts.def &: $(TILE)/4_1_stitch.odb flow/tile/cts.tcl $(TILE_SDC)
+$(TILE)/4_2_cts.odb $(TILE)/4_2_cts.def &: $(TILE)/4_1_stitch.odb flow/tile/cts.tcl flow/tile/stages.tcl tools/hooks.tcl $(TILE_SDC)
 	$(call layout,flow/tile/cts.tcl,$(TILE)/logs/4_2_cts.log)
 
 $(TILE)/5_route.odb $(TILE)/5_route.def &: $(TILE)/4_2_cts.odb flow/tile/route.tcl

@@ -1,7 +1,13 @@
-# openroad -exit scripts/che_tile_slack_spread.tcl, with DEF set to a placed or routed tile
+# openroad -exit scripts/che_tile_slack_spread.tcl, with DEF set to a placed or routed tile;
+# SPEF names the parasitics of a routed tile where they do not lie beside its DEF
 source flow/common/platform.tcl
 set def $::env(DEF)
 set limit 100.0
+
+proc fail {message} {
+  puts "FAIL: $message"
+  exit 1
+}
 
 read_lef $tech_lef
 foreach file $cell_lefs {
@@ -11,10 +17,51 @@ foreach file $libs(ss) {
   read_liberty $file
 }
 read_def $def
-read_sdc constraints/che_tile_func.sdc
-source flow/common/rc.tcl
-estimate_parasitics -placement
 set block [ord::get_db_block]
+
+# routed when any signal net has wires
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# a routed tile is timed on its extracted wires and its clock tree
+if {$routed} {
+  set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "[file rootname $def].spef"}]
+  if {![file readable $spef]} {
+    fail "$def is routed, but its parasitics $spef cannot be read"
+  }
+  set ::clock_tree_built 1
+  read_sdc constraints/che_tile_func.sdc
+  set_propagated_clock [all_clocks]
+  source flow/common/rc.tcl
+  read_spef $spef
+
+  # parasitics of another layout leave most drivers bare
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set bare 0
+  foreach line [split $annotation \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      incr bare
+    }
+  }
+  if {$bare > 10} {
+    fail "$bare drivers of loaded nets have no parasitics in $spef"
+  }
+  set basis "extracted parasitics, propagated clocks"
+} else {
+  read_sdc constraints/che_tile_func.sdc
+  source flow/common/rc.tcl
+  estimate_parasitics -placement
+  set basis "placement parasitics, ideal clocks"
+}
 
 # a stage is every register first reached k edges after the coefficient input
 # register, forward from coef_data through all registers. It stands at edge
@@ -86,16 +133,15 @@ for {set edge 8} {$edge <= 13} {incr edge} {
     }
   }
   if {!$count || $worst >= 1e29} {
-    error "edge $edge: no timed register"
+    fail "edge $edge: no timed register"
   }
   puts [format "stage %2d  %4d registers  worst setup slack %7.1f ps  at %s" $edge $count $worst $worst_name]
   lappend worst_slacks $worst
 }
 
 set spread [expr {[tcl::mathfunc::max {*}$worst_slacks] - [tcl::mathfunc::min {*}$worst_slacks]}]
-puts [format "spread %.1f ps, limit %.1f ps" $spread $limit]
+puts [format "spread %.1f ps, limit %.1f ps, on %s" $spread $limit $basis]
 if {$spread > $limit} {
-  puts "FAIL: slack spread over the multiply, sum and round stages"
-  exit 1
+  fail "slack spread over the multiply, sum and round stages"
 }
 puts "PASS: slack spread"

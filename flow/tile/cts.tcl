@@ -40,8 +40,10 @@ set_max_fanout 32 [current_design]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# setup in functional mode
+# setup in functional mode, then the stage balance
 repair_timing -setup -setup_margin 0
+source flow/tile/stages.tcl
+balance_stages 50
 
 # scan_en is freed for hold repair, so that the shift paths between neighbouring flops get buffers too.
 # It stays held for setup, because scan_en to scan_out has no budget at the functional period.

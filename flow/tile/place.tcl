@@ -28,6 +28,11 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# stage balance
+source flow/tile/stages.tcl
+balance_stages 50
+
 improve_placement
 check_placement -verbose
 
