@@ -210,8 +210,10 @@ foreach name $hand_nets {
   }
 }
 
-# registers and clock gates: the tree builder, under each register tap, and the hclk tree
-clock_tree_synthesis -buf_list $tree_buffers
+# Registers and clock gates: the tree builder, under each register tap, and the hclk tree.
+# Unbounded, the builder spent skew on inner paths even against these slow clocks and left
+# the west half's port registers 63 ps before the mean at SS; 30 ps bounds it.
+clock_tree_synthesis -buf_list $tree_buffers -max_skew 30
 set_propagated_clock [all_clocks]
 
 # Each sram gets a leaf of its own, hung two levels above the nearest leaf of the clk register
