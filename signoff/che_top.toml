@@ -73,12 +73,6 @@ scheme = "qualified"
 from = ["u_cfg.ack_error", "u_cfg.ack_rdata"]
 reason = "held stable while the acknowledge is high, and taken once the synchronized acknowledge is seen"
 
-[[crossing]]
-scheme = "static"
-from = ["g_tile[*].u_tile.scan_out"]
-to = ["scan_out"]
-reason = "the tiles' scan outputs are held low inside the tiles while scan_en is low, and reach only the scan ports"
-
 # AHB-Lite inputs that the port leaves unread
 [[allow]]
 what = "unread_input"
