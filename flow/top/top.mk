@@ -164,8 +164,9 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def flow/top/merge_gds.py $(TILE)/6_final.gds
 # picture of the routed top from its GDS, routing layers only
 .PHONY: image-routed-top
 image-routed-top: $(TOP)/che_top_routed.png
-$(TOP)/che_top_routed.png: $(TOP)/6_final.gds flow/common/gds_image.py
-	klayout -zz -r flow/common/gds_image.py -rd gds=$< -rd png=$@ -rd width=1400 > $(TOP)/logs/image_routed.log 2>&1 || (tail -20 $(TOP)/logs/image_routed.log; false)
+$(TOP)/che_top_routed.png: $(TOP)/6_final.gds $(TOP)/6_final.def flow/top/layout_image.py $(TOP_MACRO_LEFS)
+	klayout -zz -r flow/top/layout_image.py -rd gds=$< -rd def_file=$(TOP)/6_final.def -rd lefs="$(TOP_MACRO_LEFS)" \
+	  -rd png=$@ -rd width=1400 > $(TOP)/logs/image_routed.log 2>&1 || (tail -20 $(TOP)/logs/image_routed.log; false)
 
 # the placement checks again on the routed layouts
 .PHONY: checks-routed
