@@ -45,6 +45,7 @@ $(addprefix flat-timing-,$(FLAT_CASES)): flat-timing-%:
 	  > $(CHECKS)/top/flat/$*.estimated.log 2>&1 || (tail -20 $(CHECKS)/top/flat/$*.estimated.log; echo "FAIL: no estimate of the top's wires"; false))
 	DESIGN=che_top NETLISTS="$(TILE_NETLIST) $(TOP_NETLIST)" BLOCK=che_tile BLOCK_SPEF=$(TILE_SPEF) \
 	  SPEF=$(or $(TOP_SPEF),$(CHECKS)/top/flat/$*.estimated.spef) CLOCK_TREE=$(if $(TOP_SPEF),1,0) \
+	  $(if $(TOP_SPEF),REFERENCES=$(TOP)/reports/6_final_$(subst -,_,$*).reference) \
 	  SDC=$(TOP_CONSTRAINTS)/che_top_$(word 1,$(subst -, ,$*)).sdc CORNER=$(word 2,$(subst -, ,$*)) REPORTS=$(CHECKS)/top/flat/$* \
 	  $(FLAT_TIMING) > $(CHECKS)/top/flat/$*.log 2>&1; $(call verdict,$(CHECKS)/top/flat/$*.log)
 
@@ -144,6 +145,8 @@ test-own-checks: $(CHECKS)/models/cells.v
 	  CHECKS=$(BAD),$(BAD)/flat_unannotated.out,flat timing,'^FAIL: .*drivers without parasitics')
 	$(call expect_fail,$(CHECK_MAKE) flat-timing-func-ss TILE_SPEF=$(BAD)/che_tile_no_lane_valid.spef \
 	  CHECKS=$(BAD),$(BAD)/flat_cut.out,flat timing,'^FAIL: .*edge pins missing from the parasitics')
+	$(call expect_fail,DESIGN=che_tile NETLISTS="$(TILE_NETLIST)" SPEF=$(TILE_SPEF) SDC=constraints/che_tile_func.sdc CORNER=ss \
+	  REFERENCES=tests/cases/che_tile_missing_reference.txt REPORTS=$(BAD)/tile/flat/reference $(FLAT_TIMING),$(BAD)/flat_reference.out,flat timing,'^FAIL: the reference register')
 	python3 scripts/open_input.py $(TILE_NETLIST) "$$(awk '$$1 == "flop" && $$2 == 2 && $$3 == 300 {print $$5}' $(CHECKS)/tile/scan_chains.txt)" \
 	  SI $(BAD)/che_tile_cut_chain.v
 	$(call expect_fail,$(CHECK_MAKE) check-scan-shift-tile TILE_NETLIST=$(BAD)/che_tile_cut_chain.v \

@@ -82,8 +82,39 @@ foreach copy $copies {
 if {$clock_tree} {
   set ::clock_tree_built 1
 }
-if {[catch {read_sdc $::env(SDC)} message]} {
-  fail "cannot read $::env(SDC): $message"
+# Flat, the mean clock arrival would take in the tiles' registers too, and the port budgets
+# would count from another register than the design's own timing does. REFERENCES names
+# that timing's register for each clock, and a copy of the constraints counts from it.
+set sdc $::env(SDC)
+if {[info exists ::env(REFERENCES)]} {
+  if {[catch {open $::env(REFERENCES)} channel]} {
+    fail "cannot read $::env(REFERENCES)"
+  }
+  set references [read $channel]
+  close $channel
+  set text [read [set channel [open $sdc]]]
+  close $channel
+  foreach {clock pin} $references {
+    if {![llength [get_pins -quiet $pin]]} {
+      fail "the reference register $pin of $clock is not in $design"
+    }
+    set count [regsub -all [format {\[at_mean_arrival %s\]} $clock] $text \
+      [format {[list -clock %s -reference_pin [get_pins {%s}]]} $clock $pin] text]
+    if {!$count} {
+      fail "$sdc names no at_mean_arrival of $clock"
+    }
+  }
+  if {[regexp {at_mean_arrival} $text]} {
+    fail "$::env(REFERENCES) names no reference for every clock of $sdc"
+  }
+  set text [string map [list {[file dirname [info script]]} [file dirname [file normalize $sdc]]] $text]
+  set sdc $::env(REPORTS).sdc
+  set channel [open $sdc w]
+  puts -nonewline $channel $text
+  close $channel
+}
+if {[catch {read_sdc $sdc} message]} {
+  fail "cannot read $sdc: $message"
 }
 source flow/common/derates.sdc
 if {$clock_tree} {

@@ -19,6 +19,13 @@ set_propagated_clock [all_clocks]
 source flow/common/rc.tcl
 read_spef $build/6_final.spef
 
+# the register that each clock's port budgets count from here, for flat timing to count from too
+set references [open $build/reports/6_final_${mode}_$corner.reference w]
+foreach clock {clk hclk} {
+  puts $references "$clock [get_full_name [lindex [at_mean_arrival $clock] 3]]"
+}
+close $references
+
 set report $build/reports/6_final_${mode}_$corner
 file mkdir $build/reports
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report.setup.rpt
