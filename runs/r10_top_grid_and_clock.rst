@@ -41,6 +41,8 @@ The pin voltages in ``ir/VDD.voltage.csv``, binned over the die, put the drop in
 
 The third row went into the grid script. Neither layer carries signals, and 2.0 um is the widest M8 strap the rules allow. The split of the drop and the 50 um bump pitch are unchanged.
 
+These trials ran before any sign-off run of the rebuilt tile existed, and the ir check counts a hardened block at its own run's power, so the tiles drew nothing in them. That is also why VSS passed at tile 0 here where it failed in r09. Run r12 takes the drop again with the tiles at their 8.15 mW each.
+
 DRC M6.W.2
 ----------
 
