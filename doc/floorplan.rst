@@ -245,7 +245,7 @@ Power grid
      - whole die
    * - M9
      - vertical straps, the supply pins
-     - 5.4 um
+     - 4.0 um
      - 50 um
      - whole die, VDD at x = 12.5 + 50k um, VSS 25 um east of it
 
@@ -287,7 +287,7 @@ The widths of M8 and M9 follow from where the current goes. The sign-off power r
      - 7.9 mV (1.13%)
      - 4.1 mV (0.59%)
 
-Widening M8 takes the sideways resistance down by 2.5 times and removes 4.7 mV, and widening M9 removes another 3.3 mV along the strap to the bumps. Those readings counted the SRAMs and the top's own cells only. With each tile at its own run's 8.15 mW (130 mW for the sixteen, about 174 mW for the block), the largest drop moves to the tiles between the bump rows: the upper row on VDD, whose rows lie at y = 122.2 and 172.2 um, and the lower row on VSS, between y = 47.2 and 97.2 um. The current there travels along M9 between the rows, so M9 is made as wide as the east VSS strap allows inside the die, 2 x (640.224 - 637.5) = 5.45 um, rounded down to 5.4 um. On the routed top of run r12:
+Widening M8 takes the sideways resistance down by 2.5 times and removes 4.7 mV, and widening M9 removes another 3.3 mV along the strap to the bumps. Those readings counted the SRAMs and the top's own cells only. With each tile at its own run's 8.15 mW (130 mW for the sixteen, about 174 mW for the block), the largest drop moves to the tiles between the bump rows: the upper row on VDD, whose rows lie at y = 122.2 and 172.2 um, and the lower row on VSS, between y = 47.2 and 97.2 um. The current there travels along M9 between the rows. On the routed top of run r12:
 
 .. list-table::
    :header-rows: 1
@@ -295,14 +295,17 @@ Widening M8 takes the sideways resistance down by 2.5 times and removes 4.7 mV, 
    * - M9 straps
      - Worst VDD drop
      - Worst VSS drop
+     - DRC
    * - 4.0 um
      - 10.9 mV (1.56%) at tile 15
      - 10.7 mV (1.53%) at tile 0
+     - clean on three draws
    * - 5.4 um
      - 10.3 mV (1.47%) at tile 15
      - 9.9 mV (1.42%) at tile 0
+     - M9.W.5 on every strap
 
-M8 is at its widest strap and closest pitch, so the grid leaves 0.03% of the top's 1.5% share on VDD. A wider M9 would need the east VSS strap to move inside, that is a bump map other than the one given above.
+A strap of 5.4 um, the widest that keeps the east VSS strap inside the die, meets the drop but breaks the deck's greatest width of M9, which 4.0 um straps do not. Two straps of 2.7 um under each bump would carry the same metal within that width, but the grid generator keeps one strap set for each net on a layer and drew only the first. M8 is at its widest strap and closest pitch. The grid therefore keeps 4.0 um straps, and the top misses its 1.5% share by 0.055% on VDD; the miss stands in the sign-off pending list. A grid drawn by a script of its own, with two M9 straps a bump, is the next step.
 
 Clock
 -----
