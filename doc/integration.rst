@@ -196,11 +196,11 @@ After every later compute reset software must load the registers again and set `
 Supply
 ------
 
-The block has one supply, ``VDD`` and ``VSS``, taken from the M9 straps that are its supply pins. The straps are 1.6 um wide and run north to south over the whole height, 13 for each rail, with ``VDD`` at x = 12.5 + 50k um and ``VSS`` 25 um east of it. M8 and M9 over the block are the block's own mesh.
+The block has one supply, ``VDD`` and ``VSS``, taken from the M9 straps that are its supply pins. The straps are 4.0 um wide and run north to south over the whole height, 13 for each rail, with ``VDD`` at x = 12.5 + 50k um and ``VSS`` 25 um east of it. M8 and M9 over the block are the block's own mesh.
 
 The SoC feeds the straps from bumps on a 50 um pitch for each rail, with the two rails offset by 25 um in both directions, ``VDD`` at x = 12.5 + 50i and y = 22.2 + 50j um and ``VSS`` at x = 37.5 + 50i and y = 47.2 + 50j um from the block's origin. The sign-off configuration takes each bump as three points 8 um apart along its strap, under a 16 um pad, and the IR figures hold only for that feed.
 
-The 2% static drop is shared as 0.5% inside a tile and 1.5% in the top, measured from the bumps. The drop of the routed top is 1.12% on VDD and 0.59% on VSS at the end-column SRAMs, and 0.22% inside a tile (run r12), for about 174 mW a copy: 43.4 mW of the top's own cells and SRAMs and 8.15 mW for each tile by its own run, in the sustained workload at the typical corner. Both figures are estimates, because the SRAMs are counted at their Liberty power and the specification's allowance of 4 mW (256x64) and 7 mW (256x128) on top.
+The 2% static drop is shared as 0.5% inside a tile and 1.5% in the top, measured from the bumps. The drop of the routed top is 1.555% on VDD and 1.535% on VSS at the tiles between the bump rows, over the top's 1.5% share, and 0.22% inside a tile (run r12), for about 174 mW a copy: 43.4 mW of the top's own cells and SRAMs and 8.15 mW for each tile by its own run, in the sustained workload at the typical corner. Both figures are estimates, because the SRAMs are counted at their Liberty power and the specification's allowance of 4 mW (256x64) and 7 mW (256x128) on top.
 
 Test
 ----
