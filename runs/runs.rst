@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Figures are at the slow corner (SS) with 5% OCV and 30 ps setup uncertainty, ideal clocks, placement parasitics. Overflow and DRC columns stay empty until the first global and detailed routes.
+One row for each run that decided something. Figures are at the slow corner (SS) with 5% OCV and 30 ps setup uncertainty, hold at the fast corner (FF) where marked. Up to r05 they are on placed layouts with ideal clocks and placement parasitics, from r06 on on routed layouts with extracted wires and built trees. Overflow and DRC columns stay empty until the first global and detailed routes.
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +106,43 @@ One row for each run that decided something. Figures are at the slow corner (SS)
      - 0 router
      - 117,027 die
      - `r09 top first full pass <r09_top_first_full_pass.rst>`_
+   * - r10
+     - top
+     - GDS, trials
+     - +40.8
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 router
+     - 117,027 die
+     - `r10 top grid and clock <r10_top_grid_and_clock.rst>`_
+   * - r11
+     - tile
+     - GDS, five rebuilds
+     - +39.2
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0 router
+     - 3,924 die
+     - `r11 tile stage balance <r11_tile_stage_balance.rst>`_
+   * - r12
+     - tile
+     - sign-off
+     - +43.1
+     - 0
+     - +16.0 (FF)
+     - 0
+     - 0
+     - 3,924 die
+     - `r12 sign-off of both levels <r12_signoff_both_levels.rst>`_
+   * - r12
+     - top
+     - sign-off, IR drop open
+     - +14.0
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 117,027 die
+     - `r12 sign-off of both levels <r12_signoff_both_levels.rst>`_

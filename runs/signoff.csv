@@ -4,33 +4,34 @@ che_tile,bench_estimates_per_kcycle,16000
 che_tile,bench_latency_cycles,16
 che_tile,bench_steady_end_ns,9813
 che_tile,bench_steady_start_ns,1334
-che_tile,cell_area_um2,2417.32
+che_tile,cell_area_um2,2418.88
 che_tile,core_area_um2,3789.63
 che_tile,die_area_um2,3923.77
 che_tile,excepted_endpoints,0
 che_tile,exceptions,2
-che_tile,hold_slack_ns,0.015813
+che_tile,hold_slack_ns,0.015991
 che_tile,period_ns,1
-che_tile,power_mw,8.13887
-che_tile,setup_slack_ns,0.105255
+che_tile,power_mw,8.14815
+che_tile,setup_slack_ns,0.043101
 che_tile,synth_cells,13596
 che_tile,timed_endpoints,12516
-che_tile,wire_length_um,47613.9
+che_tile,wire_length_um,47414.2
 che_top,bench_credit_cycles,39
 che_top,bench_estimates_per_kcycle,16000
 che_top,bench_latency_cycles,16
 che_top,bench_steady_end_ns,9813
 che_top,bench_steady_start_ns,1334
-che_top,cell_area_um2,5459.52
+che_top,cell_area_um2,5271.88
 che_top,core_area_um2,117027
 che_top,die_area_um2,117027
-che_top,excepted_endpoints,344
-che_top,exceptions,15
-che_top,hold_slack_ns,0.004339
+che_top,excepted_endpoints,472
+che_top,exceptions,17
+che_top,hold_slack_ns,0.0065
 che_top,max_delays_ns,1
+che_top,multicycles,19
 che_top,period_ns,1
-che_top,power_mw,173.381
-che_top,setup_slack_ns,0.023197
-che_top,synth_cells,19025
-che_top,timed_endpoints,28666
-che_top,wire_length_um,484583
+che_top,power_mw,173.789
+che_top,setup_slack_ns,0.014024
+che_top,synth_cells,19050
+che_top,timed_endpoints,28792
+che_top,wire_length_um,480807
