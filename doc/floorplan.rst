@@ -245,9 +245,9 @@ Power grid
      - whole die
    * - M9
      - vertical straps, the supply pins
-     - 4.0 um
+     - 2.0 um, in groups of five 3.0 um apart
      - 50 um
-     - whole die, VDD at x = 12.5 + 50k um, VSS 25 um east of it
+     - whole die, a group centred on each bump column: VDD at x = 12.5 + 50k um, VSS 25 um east of it; the east VSS group has only its three western straps
 
 The rails reach M5 by via stacks at every strap, and the M5 straps of the strips and of the tiles (the tiles' supply pins) reach M8 by stacks through M6 and M7. The M8 pitch puts a VDD and a VSS strap over every 6.0 um of height, so the 8.64 um channel between the rows and the north strip are fed as well as the tiles. Each stack from M5 to M8 has at most eight rows of cuts, which keeps its M6 pad 0.60 um tall, under the 0.64 um greatest width of M6. The upright SRAMs' supply stripes run east to west on M4, so the M5 straps of each SRAM's own grid cross every stripe and are joined to it by a via at each crossing. Six pairs of these straps lie over each SRAM, at least 1.29 um inside its vertical edges, and each is lifted to every M8 strap that passes over it by the same stacks as the tiles' straps. The SRAM grid has a halo of 2.0 um at its sides, so no strap of the strips runs along a pin edge. Cut arrays from V5 to V7 are drawn at a pitch of 0.078 um and V8 at 0.114 um to keep the kit's cut spacing.
 
@@ -263,7 +263,7 @@ The SoC feeds the M9 straps from bumps on a 50 um pitch for each rail, with the 
    * - VSS
      - x = 37.5 + 50i, y = 47.2 + 50j
 
-For static IR analysis each bump is taken as three points 8 um apart along its strap, under a pad of 16 um. ``make bumps-top`` writes these points for the die of the current floorplan into the sign-off configuration. The top is allowed 1.5% of static drop and each tile 0.5%. The SRAMs draw 4 mW (256x64) and 7 mW (256x128).
+For static IR analysis each bump is taken as a pad of 16 um that touches every strap of its group, at three points 8 um apart along each strap: 15 points a bump, 9 at the east VSS column. ``make bumps-top`` writes these points for the die of the current floorplan and the strap group of ``flow/top/plan.tcl`` into the sign-off configuration. The top is allowed 1.5% of static drop and each tile 0.5%. The SRAMs draw 4 mW (256x64) and 7 mW (256x128).
 
 The widths of M8 and M9 follow from where the current goes. The sign-off power run counts the four SRAMs at 6.8 mW each for the 256x64 and 9.8 mW for the 256x128 (their Liberty power and the specification's allowance), about 30 mW in the end column, and the tiles at their own run's power. The last VDD strap stands at x = 612.5 um, so the SRAMs of the east sub-column, 9 to 28 um further east, draw their supply sideways along M8 and then along M9 to the nearest bump, and that is where the drop is largest. Neither layer carries signals, so both are made as wide as their rules allow with room for the other rail. On the routed top of run r10, with the bumps as above, the worst VDD drop at those SRAMs was:
 
@@ -305,7 +305,21 @@ Widening M8 takes the sideways resistance down by 2.5 times and removes 4.7 mV, 
      - 9.9 mV (1.42%) at tile 0
      - M9.W.5 on every strap
 
-A strap of 5.4 um, the widest that keeps the east VSS strap inside the die, meets the drop but breaks the deck's greatest width of M9, which 4.0 um straps do not. Two straps of 2.7 um under each bump would carry the same metal within that width, but the grid generator keeps one strap set for each net on a layer and drew only the first. M8 is at its widest strap and closest pitch. The grid therefore keeps 4.0 um straps, and the top misses its 1.5% share by 0.055% on VDD; the miss stands in the sign-off pending list. A grid drawn by a script of its own, with two M9 straps a bump, is the next step.
+A strap of 5.4 um, the widest that keeps the east VSS strap inside the die, meets the drop but breaks M9.W.5. That rule states a greatest width of 2.0 um for M9, as M8.W.5 does for M8, and as drawn it flags only what is wider than 4.0 um, so the 4.0 um straps passed it while standing over the width it states. The grid generator keeps one strap set for each net on a layer, so a second strap under each bump could not be drawn with it.
+
+The pad of a bump is 16 um wide, so all the metal under it takes current, and the M9 under a bump can be as wide as the pad if it is split into straps of the stated width. The generator now draws the middle strap of each group, 2.0 um wide, and ``flow/top/m9_straps.tcl`` draws the other four, 3.0 um apart (M9's spacing for wide metal is 1.0 um), with copies of the middle strap's M8 to M9 via arrays at every M8 strap of the same net and a pin shape on each. The east VSS group loses its two eastern straps, which would leave the die. Each column then has 10 um of M9 instead of 4.0, and both M8 and M9 keep to the 2.0 um that their rules state. On the routed top of run r13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M9 straps
+     - Worst VDD drop
+     - Worst VSS drop
+   * - five of 2.0 um a bump
+     - 9.33 mV (1.33%) at tile 15
+     - 8.76 mV (1.25%) at tile 0
+
+A straight line through the two r12 readings (the drop against the inverse of the M9 width) left about 1.23% of the VDD drop that does not depend on M9, and foretold 1.36% at 10 um of M9; the run read 1.33%.
 
 Clock
 -----

@@ -1,4 +1,4 @@
-# bumps on a 50 um pitch for each rail, three points a bump along its M9 strap
+# bumps on a 50 um pitch for each rail, each a 16 um pad over a group of M9 straps: three points along each strap
 include = ["signoff/che_top.limits.toml", "signoff/che_top.bumps.toml"]
 design = "designs/che_top.json"
 

@@ -8,10 +8,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # the offset keeps the strap's via pads off the M6 scan pins on the west edge
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.3
 # M8 and M9 carry no signals, so they are as wide as the drop needs (see the floorplan
-# document). Wide M8 straps need 1.0 um of spacing, and M9 straps of 5.4 um broke the
-# deck's greatest width of M9 (M9.W.5), which 4.0 um straps keep to.
+# document). Both are kept to 2.0 um, the greatest width that the deck states for them
+# (M8.W.5, M9.W.5), and wide straps need 1.0 um of spacing. The generator draws the
+# middle M9 strap under each bump; m9_straps.tcl draws the rest of its group.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 4.0 -spacing [expr {$bump_pitch / 2 - 4.0}] -pitch $bump_pitch -offset $bump_offset_x -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -spacing [expr {$bump_pitch / 2 - $m9_strap_width}] \
+  -pitch $bump_pitch -offset $bump_offset_x -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # A stack's M6 pad is as tall as its via rows. Eight rows keep it at 0.60 um, under M6's
@@ -34,3 +36,4 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 pdngen
+source flow/top/m9_straps.tcl

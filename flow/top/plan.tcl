@@ -34,6 +34,10 @@ set row_min_width 14.0
 # bumps feed the M9 straps; each rail's bumps are this far apart in x and y
 set bump_pitch 50.0
 set bump_offset_x 12.5
+# each bump's pad (16 um) covers a group of M9 straps of 2.0 um, the deck's greatest width,
+# 1.0 um apart; these are their centres from the bump's, in um (see the floorplan document)
+set m9_strap_width 2.0
+set m9_strap_offsets {-6.0 -3.0 0.0 3.0 6.0}
 
 # placement density in the strips and columns
 set place_density 0.60

@@ -83,10 +83,13 @@ check-top-slvt_share: $(TOP)/5_place.odb
 	  $(OPENROAD) scripts/slvt_share.tcl > $(TOP)/logs/check_slvt_share.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|Error)|^SLVT' $(TOP)/logs/check_slvt_share.log; exit $$status
 
-# IR feed points of the sign-off configuration, from the die of the floorplan
+# IR feed points of the sign-off configuration, from the die of the floorplan and the M9
+# strap group of plan.tcl
 .PHONY: bumps-top
+M9_STRAPS = $(shell sed -n 's/^set m9_strap_width \([0-9.]*\)$$/\1/p; s/^set m9_strap_offsets {\(.*\)}$$/\1/p' flow/top/plan.tcl)
 bumps-top: $(TOP)/1_floorplan.odb
-	python3 scripts/bump_sources.py $$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit}' $(TOP)/1_floorplan.def) > signoff/che_top.bumps.toml
+	python3 scripts/bump_sources.py $$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit}' $(TOP)/1_floorplan.def) \
+	  $(M9_STRAPS) > signoff/che_top.bumps.toml
 
 # scan chains, clock tree, hold passes, routing and the final layout
 .PHONY: stitch-top clock-top cts-top route-top final-top timing-final-top gds-top
