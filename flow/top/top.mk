@@ -19,7 +19,8 @@ floorplan-top: $(TOP)/4_pdn.odb
 place-top: $(TOP)/5_place.odb
 image-top: $(TOP)/che_top.png
 
-$(TOP)/synth/che_top.v: $(TOP_RTL) $(TOP_SDC) $(TOP_SETTINGS) tools/synth.tcl
+# the tile's slow timing view enters the top's synthesis, so a new view synthesizes it again
+$(TOP)/synth/che_top.v: $(TOP_RTL) $(TOP_SDC) $(TOP_SETTINGS) $(TOP_MACRO_LIBS) tools/synth.tcl
 	$(call synthesize,che_top,$(TOP)/synth,constraints/che_top_func.sdc,$(TOP_RTL),$(TOP_MACRO_LIBS))
 
 $(TOP)/1_floorplan.odb: $(TOP)/synth/che_top.v $(TILE_VIEWS)/che_tile.lef flow/top/floorplan.tcl flow/top/macros.tcl flow/top/blockages.tcl $(TOP_SETTINGS)
