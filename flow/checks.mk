@@ -24,7 +24,7 @@ TOP_MACRO_LIBS_SS = $(TILE_VIEWS)/che_tile_ss.lib $(PLATFORM_LIB)/fakeram_256x64
 .PHONY: own-checks-tile own-checks-top test-own-checks
 
 # a check's findings and verdict from its log, with its exit status
-verdict = status=$$?; grep -E '^(PASS|FAIL|note|setup|hold|pins|drivers|che_[a-z]+:)' $(1); exit $$status
+verdict = status=$$?; grep -E '^(PASS|FAIL|note|setup|hold|pins|drivers|registers|che_[a-z]+:)' $(1); exit $$status
 
 # flat timing: the tile alone, and the top with every tile linked from its netlist
 FLAT_CASES := $(foreach mode,func shift,$(foreach corner,ss ff,$(mode)-$(corner)))
@@ -156,3 +156,13 @@ test-own-checks: $(CHECKS)/models/cells.v
 	python3 scripts/open_input.py $(TOP_NETLIST) 'u_ahb_port.fabric_rst_n$$_DFF_P_' D $(BAD)/che_top_open_fabric_reset.v
 	$(call expect_fail,($(CHECK_MAKE) -k simulate-netlist TOP_NETLIST=$(BAD)/che_top_open_fabric_reset.v CHECKS=$(BAD); \
 	  status=$$?; cat $(BAD)/netlist/run_*.log; exit $$status),$(BAD)/netlist.out,netlist bench,'^BENCH FAIL')
+
+# the worst setup slack from each group of the top's registers that the fanout check lists
+# off the broadcast paths with more than 24 sinks, flat in func mode at SS (a report, with
+# the func SS flat-timing check's own verdict)
+.PHONY: report-fanout-slack
+report-fanout-slack:
+	@test -f $(TOP)/logs/check_register_fanout.log || { echo "FAIL: no $(TOP)/logs/check_register_fanout.log"; exit 1; }
+	groups="$$(sed -n 's/^note: off the broadcast paths, \([^:]*\):.*/\1/p' $(TOP)/logs/check_register_fanout.log)"; \
+	test -n "$$groups" || { echo "FAIL: the fanout check lists no register off the broadcast paths"; exit 1; }; \
+	REGISTER_GROUPS="$$groups" $(CHECK_MAKE) flat-timing-func-ss

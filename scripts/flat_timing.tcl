@@ -286,7 +286,41 @@ if {[llength $copies]} {
   }
 }
 
+# With REGISTER_GROUPS set, the worst setup slack of the paths that start at each group's
+# registers: a group is a register name without its bit index, as the fanout check lists it.
 set faults {}
+if {[info exists ::env(REGISTER_GROUPS)]} {
+  set listing [open $reports.register_groups.txt w]
+  foreach group $::env(REGISTER_GROUPS) {
+    set registers {}
+    foreach cell [get_cells -quiet -hierarchical "${group}*"] {
+      set name [get_full_name $cell]
+      set rest [string range $name [string length $group] end]
+      if {[string first $group $name] == 0 && [regexp {^(\[[0-9]+\])*\$_[A-Z]*DFF} $rest]} {
+        lappend registers $cell
+      }
+    }
+    if {![llength $registers]} {
+      lappend faults "no register of the group $group"
+      continue
+    }
+    set worst ""
+    foreach path [find_timing_paths -from $registers -path_delay max -group_path_count 1 -sort_by_slack] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      lappend faults "no timed path from the group $group"
+      continue
+    }
+    set line [format "registers %s: %d, worst setup slack from them %.1f ps" $group [llength $registers] $worst]
+    puts $line
+    puts $listing $line
+  }
+  close $listing
+}
 if {[llength $missing]} {
   lappend faults "[llength $missing] edge pins missing from the parasitics, such as [lindex $missing 0]"
 }
