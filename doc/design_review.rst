@@ -1,7 +1,7 @@
 Loment-CHE design review
 ========================
 
-The plan was reviewed before design work against the requirements alone. Each finding below is a case worked through the plan that failed, with the fix that the plan and the specification took. The last column names the test or run that covers the fix. Bench runs are named by their plusargs. The checks that need a routed layout ran on the first full pass of both levels (runs r08 and r09) and again on the signed-off layouts (run r12).
+The plan was reviewed before design work against the requirements alone. Each finding below is a case worked through the plan that failed, with the fix that the plan and the specification took. The last column names the test or run that covers the fix. Bench runs are named by their plusargs. The checks that need a routed layout ran on the first full pass of both levels (runs r08 and r09) and again on the signed-off layouts (run r12 for the tile, r13 for the top).
 
 .. list-table::
    :header-rows: 1
@@ -61,17 +61,17 @@ The plan was reviewed before design work against the requirements alone. Each fi
      - Gating the input port register on ``ls_valid`` leaves the 350 ps after the 650 ps input delay to cover the gate's enable setup and the spread of the gated clock over 680 um, a slack of about -5 ps.
      - serious
      - The input port register is not gated. Gating starts at the lane feed with the registered valid.
-     - placed timing of the ``ls_`` inputs at SS (run r04); routed top, sign-off slack of the ``ls_`` inputs at SS and FF (run r12)
+     - placed timing of the ``ls_`` inputs at SS (run r04); routed top, sign-off slack of the ``ls_`` inputs at SS and FF (run r13)
    * - R11
      - The turned SRAMs' M4 supply stripes run north to south, parallel to the M5 straps, so an SRAM reaches the grid only where a strap happens to lie on a stripe.
      - serious
      - A macro grid of horizontal M6 straps over each SRAM, at least one VDD and one VSS strap, joined to the stripes and to M8. Since R17 the SRAMs stand upright, so their M4 stripes run east to west and the macro grid crosses them with M5 straps instead.
-     - sign-off grid and IR checks on the routed top (run r12: 1.12% on VDD at the end-column SRAMs)
+     - sign-off grid and IR checks on the routed top (run r13: 0.90% on VDD at the end-column SRAMs, 1.33% at worst, at tile 15)
    * - R12
      - Rows in the 8 um vertical channels are about 4 um long and get no tap cells, so a clock leaf buffer placed there fails the tap rule.
      - minor
      - Hard placement blockages over the vertical channels and the SRAM gaps. Tile clock pins are reached by an unbuffered M7 wire from leaf buffers in the channel between the rows.
-     - ``signoff run --early`` tap rule on the placed top; floorplan check script; sign-off placement check on the routed top (run r12)
+     - ``signoff run --early`` tap rule on the placed top; floorplan check script; sign-off placement check on the routed top (run r13)
    * - R13
      - Each bit of a single tile coefficient register feeds 16 partial-product gates in each of the I and Q multipliers, 32 sinks against the limit of 24.
      - minor
@@ -111,7 +111,7 @@ A second reading of the plan against the requirements found the cases below. Eac
      - The SRAMs are turned 90 degrees to fit the south strip. In a FinFET process fins and gates have one direction on the die, so real SRAMs could not replace the abstracts in that orientation.
      - serious
      - The SRAMs stand upright (R0, R180, MX or MY only) in a column at the east end, and the die keeps its 3.5:1 ratio with the column included.
-     - floorplan check script on the placed top (``make checks-top``), which fails its bad case with a turned SRAM, and on the routed top (``make checks-routed``, run r12); sign-off macros check (run r12)
+     - floorplan check script on the placed top (``make checks-top``), which fails its bad case with a turned SRAM, and on the routed top (``make checks-routed``, run r13); sign-off macros check (run r13)
    * - R18
      - The running average of a short burst loses the change: with ``n = 12``, ``w = 7`` and a stored residual of 40, a fourfold noise rise gives ``(160 - 40) >>> 7 = 0``. After a burst of 816 subcarriers the old sums outweigh new short bursts for hundreds of bursts.
      - serious

@@ -95,9 +95,9 @@ Each model holds the block's own 5% derate in its setup and hold values. Its clo
 
 Each model holds none of the path exceptions of the block's SDC that name a point with ``-through`` or ``-to``, so the SoC's constraints repeat those that end at the block's ports.
 
-Against the routed layout, timed under the same SDC on its netlist and SPEF, the models give the setup and hold of the ``ls_`` inputs and the clock-to-output of the ``est_`` outputs within 1.0 ps at SS and 0.7 ps at FF (1.4 ps in shift mode). An SoC that times the block flat in OpenSTA in shift mode finds no path at the ``est_port`` and ``est_data`` outputs, because OpenSTA clocks no register behind a clock gate whose test enable is held at 1. The models keep those arcs.
+Against the routed layout, timed under the same SDC on its netlist and SPEF, the models give the setup and hold of the ``ls_`` inputs and the clock-to-output of the ``est_`` outputs within 0.9 ps at SS and 0.6 ps at FF (1.4 ps in shift mode, run r13). An SoC that times the block flat in OpenSTA in shift mode finds no path at the ``est_port`` and ``est_data`` outputs, because OpenSTA clocks no register behind a clock gate whose test enable is held at 1. The models keep those arcs.
 
-Every arc or check of a model whose path starts or ends at an SRAM is an estimate, because the SRAMs have a typical view only, which is used at every corner with a 10% derate. The top's models and constraints see the tiles through the tiles' timing models, so every path into or out of a tile rests on an abstract as well. Flat timing with the tile netlists and both levels' parasitics, each wire across a tile's edge whole, agrees with it (setup +14.0 ps by sign-off through the models and +12.5 ps flat at SS in run r12).
+Every arc or check of a model whose path starts or ends at an SRAM is an estimate, because the SRAMs have a typical view only, which is used at every corner with a 10% derate. The top's models and constraints see the tiles through the tiles' timing models, so every path into or out of a tile rests on an abstract as well. Flat timing with the tile netlists and both levels' parasitics, each wire across a tile's edge whole, agrees with it (setup +9.5 ps by sign-off through the models and +9.3 ps flat at SS in run r13).
 
 The constraints name the register whose clock arrival lies nearest the mean, and the timer picks it at each corner, so each corner has its own file.
 
@@ -117,20 +117,20 @@ Clocks
    * - ``clk``
      - 1.0 ns
      - 10 ns
-     - 507.9 to 535.9 ps (523.9 ps)
-     - 332.1 to 363.0 ps (349.5 ps)
+     - 496.2 to 527.1 ps (516.8 ps)
+     - 321.8 to 348.9 ps (337.7 ps)
    * - ``hclk``
      - 2.0 ns
      - 10 ns
-     - 120.4 to 124.5 ps (122.2 ps)
-     - 71.3 to 75.9 ps (73.4 ps)
+     - 119.5 to 121.9 ps (120.8 ps)
+     - 68.1 to 71.2 ps (69.5 ps)
 
-The tiles' clock pins are reached 382.5 to 391.7 ps at SS and 254.6 to 261.2 ps at FF after the ``clk`` pin. The figures are taken on the routed layout with its extracted wires, in run r12.
+The tiles' clock pins are reached 381.3 to 393.5 ps at SS and 253.4 to 262.8 ps at FF after the ``clk`` pin. The figures are taken on the routed layout with its extracted wires, in run r13.
 
 Port budgets
 ------------
 
-The block's SDC gives each port a budget outside the block. Every budget counts from the mean clock arrival at the block's registers, not from the clock pin. The registers at the ports stand within 10 um of their pins and are clocked within 6.5 ps at SS and 11.2 ps at FF of that mean, which the sign-off clock check holds to 5% of the period. An input budget of 650 ps therefore means that the data must be at the pin no later than 650 ps after the clock edge has reached the block's mean register, and an output budget of 450 ps leaves 450 ps from the pin to the SoC's capturing register, counted back from the next such edge. The budgets hold when the SoC clocks the neighbouring registers at the block's mean arrival, which a tree that balances each ``clk`` pin with its insertion delay does. The budgets assume a driver of ``BUFx4`` strength and 10 fF of load at every port.
+The block's SDC gives each port a budget outside the block. Every budget counts from the mean clock arrival at the block's registers, not from the clock pin. The registers at the ports stand within 10 um of their pins and are clocked within 9.0 ps at SS and 11.2 ps at FF of that mean, which the sign-off clock check holds to 5% of the period. An input budget of 650 ps therefore means that the data must be at the pin no later than 650 ps after the clock edge has reached the block's mean register, and an output budget of 450 ps leaves 450 ps from the pin to the SoC's capturing register, counted back from the next such edge. The budgets hold when the SoC clocks the neighbouring registers at the block's mean arrival, which a tree that balances each ``clk`` pin with its insertion delay does. The budgets assume a driver of ``BUFx4`` strength and 10 fF of load at every port.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +178,7 @@ The block's SDC gives each port a budget outside the block. Every budget counts 
 
 In func mode ``scan_in`` is held at 0 and the scan outputs are 0. The outputs get a token budget of 100 ps only to keep their paths constrained, and those of the tiles' chains, 0 to 63, have ten cycles, since the tiles' models cannot carry the constant from ``scan_en``.
 
-Seen through a timing model, the same ports are timed from the clock pin, and the insertion delay makes the setup of an input negative. ``ls_data[112]`` has a setup and hold of -268.6 and 426.6 ps at SS and -197.4 and 302.1 ps at FF, and ``est_data[0]`` a clock-to-output of 789.8 and 681.1 ps at SS and 483.8 and 417.9 ps at FF.
+Seen through a timing model, the same ports are timed from the clock pin, and the insertion delay makes the setup of an input negative. ``ls_data[112]`` has a setup and hold of -246.0 and 404.9 ps at SS and -182.8 and 290.4 ps at FF, and ``est_data[0]`` a clock-to-output of 787.2 and 677.5 ps at SS and 469.2 and 404.8 ps at FF (run r13).
 
 Reset and enable
 ----------------
@@ -196,11 +196,11 @@ After every later compute reset software must load the registers again and set `
 Supply
 ------
 
-The block has one supply, ``VDD`` and ``VSS``, taken from the M9 straps that are its supply pins. The straps are 4.0 um wide and run north to south over the whole height, 13 for each rail, with ``VDD`` at x = 12.5 + 50k um and ``VSS`` 25 um east of it. M8 and M9 over the block are the block's own mesh.
+The block has one supply, ``VDD`` and ``VSS``, taken from the M9 straps that are its supply pins. The straps are 2.0 um wide and run north to south over the whole height, in groups of five 3.0 um apart, 13 groups for each rail, with a ``VDD`` group centred at x = 12.5 + 50k um and a ``VSS`` group 25 um east of it. The east ``VSS`` group has three straps, 65 ``VDD`` and 63 ``VSS`` straps in all. M8 and M9 over the block are the block's own mesh.
 
-The SoC feeds the straps from bumps on a 50 um pitch for each rail, with the two rails offset by 25 um in both directions, ``VDD`` at x = 12.5 + 50i and y = 22.2 + 50j um and ``VSS`` at x = 37.5 + 50i and y = 47.2 + 50j um from the block's origin. The sign-off configuration takes each bump as three points 8 um apart along its strap, under a 16 um pad, and the IR figures hold only for that feed.
+The SoC feeds the straps from bumps on a 50 um pitch for each rail, with the two rails offset by 25 um in both directions, ``VDD`` at x = 12.5 + 50i and y = 22.2 + 50j um and ``VSS`` at x = 37.5 + 50i and y = 47.2 + 50j um from the block's origin. Each bump's pad, 16 um wide, must cover and join all the straps of its group. The sign-off configuration takes each bump as such a pad, at three points 8 um apart along each strap of the group, and the IR figures hold only for that feed.
 
-The 2% static drop is shared as 0.5% inside a tile and 1.5% in the top, measured from the bumps. The drop of the routed top is 1.555% on VDD and 1.535% on VSS at the tiles between the bump rows, over the top's 1.5% share, and 0.22% inside a tile (run r12), for about 174 mW a copy: 43.4 mW of the top's own cells and SRAMs and 8.15 mW for each tile by its own run, in the sustained workload at the typical corner. Both figures are estimates, because the SRAMs are counted at their Liberty power and the specification's allowance of 4 mW (256x64) and 7 mW (256x128) on top.
+The 2% static drop is shared as 0.5% inside a tile and 1.5% in the top, measured from the bumps. The drop of the routed top is 1.33% on VDD and 1.25% on VSS at the tiles between the bump rows (run r13), within the top's 1.5% share, and 0.22% inside a tile (run r12), for about 174 mW a copy (173.6 mW in run r13): 43.2 mW of the top's own cells and SRAMs and 8.15 mW for each tile by its own run, in the sustained workload at the typical corner. Both figures are estimates, because the SRAMs are counted at their Liberty power and the specification's allowance of 4 mW (256x64) and 7 mW (256x128) on top.
 
 Test
 ----

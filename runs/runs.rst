@@ -146,3 +146,13 @@ One row for each run that decided something. Figures are at the slow corner (SS)
      - 0
      - 117,027 die
      - `r12 sign-off of both levels <r12_signoff_both_levels.rst>`_
+   * - r13
+     - top
+     - sign-off
+     - +9.5
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 117,027 die
+     - `r13 top supply straps in groups, and the top's sign-off <r13_top_m9_groups.rst>`_

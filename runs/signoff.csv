@@ -21,17 +21,17 @@ che_top,bench_estimates_per_kcycle,16000
 che_top,bench_latency_cycles,16
 che_top,bench_steady_end_ns,9813
 che_top,bench_steady_start_ns,1334
-che_top,cell_area_um2,5271.88
+che_top,cell_area_um2,5525.65
 che_top,core_area_um2,117027
 che_top,die_area_um2,117027
 che_top,excepted_endpoints,472
 che_top,exceptions,17
-che_top,hold_slack_ns,0.0065
+che_top,hold_slack_ns,0.009924
 che_top,max_delays_ns,1
 che_top,multicycles,19
 che_top,period_ns,1
-che_top,power_mw,173.789
-che_top,setup_slack_ns,0.014024
-che_top,synth_cells,19050
-che_top,timed_endpoints,28792
-che_top,wire_length_um,480807
+che_top,power_mw,173.582
+che_top,setup_slack_ns,0.009543
+che_top,synth_cells,19006
+che_top,timed_endpoints,28790
+che_top,wire_length_um,476986
