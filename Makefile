@@ -152,12 +152,13 @@ function-top:
 function-tile:
 	signoff run signoff/che_tile.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_tile
 
-# continuous integration, the test command
+# continuous integration, the test command; the function checks of the top, the longest
+# step, run beside the others
 CI_STEPS := function-top function-tile simulate-top test-taps reset-check test-tile-checks test-top-checks ci-flow \
   $(addprefix check-tile-,$(TILE_CHECKS)) equivalence-tile views-tile test-view-merge test-handoff-checks early-tile own-checks-tile \
   place-top checks-top check-top-register_fanout check-top-slvt_share early-top check-reset-netlist test-own-checks
 ci:
-	scripts/run_steps.sh $(CI_STEPS)
+	scripts/run_steps.sh --background function-top $(filter-out function-top,$(CI_STEPS))
 
 tools-present:
 	for tool in signoff verilator openroad klayout python3 tclsh $(SYNTH) $(PNR) $(EQCHECK) $(SIM); do \
