@@ -1,6 +1,8 @@
 Loment-CHE release 1.0
 ======================
 
+Loment-CHE release 1.1 supersedes this release: its top is signed off.
+
 Release 1.0 hands ``che_top`` to chip integration: sixteen hardened ``che_tile`` and four SRAMs in ASAP7, 640.224 x 182.79 um, at 1.0 GHz for ``clk`` and 500 MHz for ``hclk``, built from the frozen RTL. ``make handoff`` writes the views from a clean checkout, and the integration notes describe them.
 
 Signed off

@@ -102,3 +102,15 @@ All pass on the r13 top with the r12 tile (``make checks-routed own-checks-top``
 - ``make report-fanout-slack``: the worst setup slack from each group of registers off the broadcast paths with more than 24 sinks, flat at SS; the README lists them. With a group name that is not in the design, the same run failed: ``FAIL: che_top che_top_func.sdc ss: no register of the group u_cfg.no_such_register``.
 
 ``make handoff`` read back every LEF and Liberty. The top's LEF has VDD and VSS on M9 in 65 and 63 shapes, and its models agree with its routed port timing within 0.9 ps at SS and 0.6 ps at FF in func mode, 1.4 ps in shift mode.
+
+Release runs
+------------
+
+With the figures recorded, the release run (``--release``) of each level was made: the top's on 4 threads on the design files of commit 3d6256d with the figures that commit 11a1add records, the tile's on 8 threads on commit 623c62a. Between those commits only the CI step runner, its make target and the documents changed.
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS che_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS che_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
