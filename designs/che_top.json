@@ -68,7 +68,7 @@
       "+test=min_bursts",
       "+test=full_scale",
       "+test=default_set",
-      "+test=errors+error_pairs+ready_enable+nsc_cut",
+      "+test=errors+error_pairs+ready_enable+nsc_cut+status_clear",
       "+test=ports",
       "+test=random+snr_select+short_average +seed=1",
       "+test=random +seed=2 +hclk_ns=1.7",

@@ -271,6 +271,8 @@ Each error sets its sticky flag in ``STATUS`` and records the port in ``STATUS.p
 
 A cut burst updates no statistics and returns no credit, and its port is no longer outstanding. The upstream regains the port's credit at the next compute reset, after which it holds one credit for every port. ``STATUS.port`` records the port of the cut burst for ``gap`` and ``sop`` and the header's port for ``nsc`` and ``busy``. A header that cuts a burst and is itself rejected sets both flags, and ``STATUS.port`` then holds the header's port. A header with ``ls_nsc`` out of range is flagged ``nsc`` only, whether or not its port is outstanding. A header of the same port as the burst that it cuts is accepted, because that port is no longer outstanding.
 
+An error in a beat sampled at ``clk`` edge ``t`` sets its flag at edge ``t + 2``. Writing 1 to a flag's bit in ``STATUS`` clears the flag, and a flag whose bit is 0 in the written data is unchanged. If the write's address phase is sampled at ``hclk`` edge ``A``, the clear acts at the fourth rising ``clk`` edge after ``hclk`` edge ``A + 1``. This holds when the block's previous transfer ended at least two ``hclk`` cycles before edge ``A``. A new error wins over a clear in the same cycle, so a flag that is set at the clear's edge or later stays set, and only a flag set before that edge is cleared. A clear leaves ``STATUS.port`` unchanged, so it holds the port of the latest error even when that error's flag has been cleared. These edge counts assume that no ``clk`` edge coincides with an ``hclk`` edge, as in a simulation. Where edges meet, a synchronizer can take one cycle more.
+
 Resets
 ------
 
@@ -325,7 +327,7 @@ Offsets are from the block's base address.
      - ``STATUS``
      - RW1C, RO
      - 0x00000000
-     - sticky flags ``gap`` (bit 0), ``sop`` (1), ``nsc`` (2), ``busy`` (3), cleared by writing 1; ``port`` in bits 15:8 (RO), the port of the latest error
+     - sticky flags ``gap`` (bit 0), ``sop`` (1), ``nsc`` (2) and ``busy`` (3), each cleared by writing 1 and unchanged by writing 0, and kept set by a new error in the clearing cycle (see Protocol errors). ``port`` in bits 15:8 (RO) is the port of the latest error.
    * - 0x0010
      - ``CONTROL``
      - RW1S

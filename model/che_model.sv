@@ -18,6 +18,9 @@ package che_model_pkg;
   localparam int FLAG_NSC = 2;
   localparam int FLAG_BUSY = 3;
 
+  // an error in the beat at edge t sets its flag at edge t + 2
+  localparam int FLAG_DELAY = 2;
+
   // window and variant
 
   function automatic int window_start(int k, int n, int taps);
@@ -408,6 +411,7 @@ package che_model_pkg;
     logic [2:0] weight;
     logic [6:0] default_set;
     logic [3:0] flags;
+    longint flag_edge [4];
     logic [7:0] error_port;
     bit enable;
     logic [15:0] ds_threshold [15];
@@ -527,8 +531,9 @@ package che_model_pkg;
 
     // header and beats, for every edge at which ls_ready was high
 
-    function void flag(int bit_index, int port);
+    function void flag(int bit_index, int port, longint cycle);
       flags[bit_index] = 1'b1;
+      flag_edge[bit_index] = cycle + FLAG_DELAY;
       error_port = port[7:0];
       error_events++;
     endfunction
@@ -561,11 +566,11 @@ package che_model_pkg;
       int set;
       bit fresh;
       if (nsc < NSC_MIN || nsc > NSC_MAX) begin
-        flag(FLAG_NSC, port);
+        flag(FLAG_NSC, port, cycle);
         return;
       end
       if (outstanding[port]) begin
-        flag(FLAG_BUSY, port);
+        flag(FLAG_BUSY, port, cycle);
         return;
       end
       if (rows[port].unresolved.size() > 0) fail($sformatf("bench: header of port %0d before its row was read back", port));
@@ -582,12 +587,12 @@ package che_model_pkg;
     function void stream_beat(longint cycle, bit valid, bit sop, int port, int nsc, bit init, logic [511:0] data);
       if (in_burst) begin
         if (!valid) begin
-          flag(FLAG_GAP, active.port);
+          flag(FLAG_GAP, active.port, cycle);
           cut_burst();
           return;
         end
         if (sop) begin
-          flag(FLAG_SOP, active.port);
+          flag(FLAG_SOP, active.port, cycle);
           cut_burst();
           header(cycle, port, nsc, init, data);
           return;
@@ -824,12 +829,16 @@ package che_model_pkg;
       return AHB_OKAY;
     endfunction
 
-    // the same write seen complete near cycle done
-    function void ahb_write_end(longint done);
+    // the same write seen complete near cycle done; a register write acts at edge effect
+    function void ahb_write_end(longint done, longint effect = -1);
+      if (effect < 0) effect = done;
       case (write_kind)
         MAP_WEIGHT: weight = write_data[2:0];
         MAP_DEFAULT: default_set = write_data[6:0];
-        MAP_STATUS: flags = flags & ~write_data[3:0];
+        MAP_STATUS: begin
+          // an error whose flag is set at the clear's edge or later keeps it
+          for (int i = 0; i < 4; i++) if (write_data[i] && flag_edge[i] < effect) flags[i] = 1'b0;
+        end
         MAP_CONTROL: enable = enable | write_data[0];
         MAP_DS: ds_threshold[write_index] = write_data[15:0];
         MAP_SNR: snr_threshold[write_index] = write_data[15:0];

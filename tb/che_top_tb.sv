@@ -198,6 +198,7 @@ module che_top_tb;
   endfunction
 
   function automatic bit may_start(che_plan plan);
+    if (plan.at >= 0 && cycle + 1 < plan.at) return 0;
     if (plan.force_send) return 1;
     return !model.outstanding[plan.port] && !port_locked[plan.port];
   endfunction
@@ -605,11 +606,21 @@ module che_top_tb;
     hprot = junk_ahb ? ahb_rng.word() : 4'b0011;
   endfunction
 
+  // A register write on an idle port acts at the fourth clk edge after the hclk edge that follows its
+  // address phase. Called on the falling hclk edge before the address phase, with clk edge k at
+  // (k - 0.5) clk periods.
+  function automatic longint register_edge();
+    realtime data_edge;
+    data_edge = $realtime + 1.5 * hclk_period;
+    return longint'($floor(data_edge / clk_period + 0.5)) + 4;
+  endfunction
+
   function automatic void begin_transfer(che_transfer t);
     t.taken = 1;
     t.start = cycle;
     t.start_hclk = hcycle + 1;
     t.busy_mark = activity;
+    if (t.write) t.effect = register_edge();
     if (t.write && t.expect_error < 0)
       t.model_response = (model.ahb_write_start(t.address, t.size, t.data, t.start) == AHB_ERROR) ? 1 : 0;
     if (sets_enable(t) && enable_taken < 0) enable_taken = cycle;
@@ -638,7 +649,7 @@ module che_top_tb;
       expected_error = (t.expect_error >= 0) ? t.expect_error[0] : t.model_response[0];
       if (response !== expected_error)
         fail($sformatf("write %h to %h: hresp %b, expected %b", t.data, t.address, response, expected_error));
-      else if (t.model_response == 0) model.ahb_write_end(t.done);
+      else if (t.model_response == 0) model.ahb_write_end(t.done, t.effect);
       if (sets_enable(t) && response === 1'b0 && enable_okay < 0) enable_okay_pending = 1;
       return;
     end
@@ -1987,6 +1998,42 @@ module che_top_tb;
     for (int port = 130; port <= 138; port++) read_row(port);
   endtask
 
+  // a clear of nsc against a new nsc error one edge before, at and one edge after the clear's edge
+
+  task automatic test_status_clear();
+    che_plan p;
+    che_transfer t;
+    logic [3:0] flags;
+    enable_stream();
+
+    // a gap, which every clear below leaves set; its beats end before any window is whole
+    p = plan(150, 12);
+    p.beats = 2;
+    p.gap = 2;
+    send(p);
+    wait_drained();
+    expect_status(4'b0001, 8'd150);
+
+    for (int offset = -1; offset <= 1; offset++) begin
+      // the timing of a clear holds only with the port idle for two hclk cycles before it
+      repeat (3) @(negedge hclk);
+      t = write_of(ADDRESS_STATUS, 32'h4);
+      ahb_queue.push_back(t);
+      while (!t.taken) @(negedge clk);
+      p = plan(152 + offset, 5);
+      p.beats = 1;
+      p.force_send = 1;
+      p.at = t.effect - FLAG_DELAY + offset;
+      send(p);
+      while (!t.complete) @(negedge hclk);
+      wait_drained();
+      if (p.first_cycle != p.at)
+        fail($sformatf("bench: header of port %0d at edge %0d, not %0d", p.port, p.first_cycle, p.at));
+      flags = (offset < 0) ? 4'b0001 : 4'b0101;
+      expect_status(flags, 8'(152 + offset));
+    end
+  endtask
+
   // every port's outstanding flag and history, and every threshold across a compute reset
 
   task automatic test_ports();
@@ -2432,6 +2479,7 @@ module che_top_tb;
         "default_set": test_default_set();
         "errors": test_errors();
         "error_pairs": test_error_pairs();
+        "status_clear": test_status_clear();
         "ports": test_ports();
         "random": test_random();
         "ready_enable": test_ready_enable();
