@@ -54,14 +54,14 @@
       "+test=reset_stream+rst_n_release",
       "+test=reset_ahb+hresetn_release",
       "+test=ahb_traffic",
-      "+test=min_bursts",
+      "+test=min_bursts+release_window +hclk_phase_ns=0.45",
       "+test=full_scale",
-      "+test=default_set",
+      "+test=default_set+release_window +hclk_phase_ns=0.55",
       "+test=errors+error_pairs+ready_enable+nsc_cut+status_clear",
       "+test=ports",
       "+test=random+snr_select+short_average +seed=1",
-      "+test=random +seed=2 +hclk_ns=1.7",
-      "+test=random +seed=3 +hclk_ns=3.1"
+      "+test=random+release_window +seed=2 +hclk_ns=1.7",
+      "+test=random+release_window +seed=3 +hclk_ns=3.1"
     ],
     "timescale": "1ns/1ps"
   },

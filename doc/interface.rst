@@ -282,7 +282,9 @@ Resets
 * bursts in flight are abandoned, give no further estimates and return no credit, and an update in progress is abandoned before its write;
 * every port loses its history and is no longer outstanding;
 * the registers return to their reset values and the AHB staging registers are emptied;
-* AHB accesses to the block end with an ERROR response. This lasts until the compute domain has left reset and the AHB port has seen it, at most 3 ``clk`` cycles and then 3 ``hclk`` cycles after ``rst_n`` is released at the pin.
+* AHB accesses to the block end with an ERROR response, until the AHB port has seen the release as given below.
+
+The AHB port sees the release of ``rst_n`` through the compute domain. Let ``clk`` edge ``r`` be the first rising edge after ``rst_n`` is released at the pin. The port sees the release at the second rising ``hclk`` edge after ``clk`` edge ``r + 4``. A transfer whose address phase is sampled at that ``hclk`` edge or later is served as usual. One whose address phase is sampled after the release but before that edge still ends with ERROR, even when its data phase lasts beyond the edge. As for clearing ``STATUS`` (see Protocol errors), this assumes that no ``clk`` edge coincides with an ``hclk`` edge.
 
 The memories keep their contents, so the coefficient sets survive a compute reset. The registers do not, and ``CONTROL.enable`` returns to 0, so software must load the registers again and set ``enable`` before the stream resumes. ``ls_ready`` rises once the tiles and the sequencer have left reset and ``enable`` is 1. ``ls_ready`` rises no later than 3 ``clk`` cycles after the ``hclk`` edge at which the OKAY response of the write that sets ``enable`` is sampled. A beat with ``ls_sop`` in the first cycle that ``ls_ready`` is high is accepted.
 

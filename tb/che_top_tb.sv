@@ -1431,15 +1431,77 @@ module che_top_tb;
     foreach (pool[i]) read_known_row(pool[i]);
   endtask
 
-  // rst_n alone under a long burst and ahb traffic; the first transfer after the error window is served
+  // rst_n released for a clk edge of the given parity, which at an hclk of twice the clk period puts the
+  // release on either phase of hclk
+  task automatic release_on(int parity);
+    do begin
+      @(negedge clk);
+      #(clk_period / 4.0);
+    end while ((cycle + 2) % 2 != parity);
+    release_compute_reset();
+  endtask
+
+  // An access whose address phase is at the last hclk edge inside the error window after rst_n, or at the
+  // first edge after it. The port sees the release at the second hclk edge after clk edge release_edge + 4,
+  // with hclk edge n at hclk_phase + (n - 0.5) hclk periods.
+  task automatic probe_window(che_transfer t, bit last);
+    realtime armed_time;
+    realtime previous_edge;
+    longint seen;
+    longint address_edge;
+    che_transfer list [$];
+    armed_time = (real'(release_edge) + 3.5) * clk_period;
+    seen = longint'($floor((armed_time - hclk_phase) / hclk_period + 0.5)) + 2;
+    address_edge = last ? seen - 1 : seen;
+    do begin
+      @(posedge hclk);
+      #(hclk_period / 4.0);
+    end while (hcycle < address_edge - 1);
+    previous_edge = $realtime - hclk_period / 4.0;
+    if (last ? !(previous_edge < armed_time && armed_time < previous_edge + hclk_period)
+             : !(previous_edge - hclk_period < armed_time && armed_time < previous_edge))
+      fail($sformatf("bench: hclk edge %0d placed wrongly against clk edge %0d", address_edge, release_edge + 4));
+    if (last) t.expect_error = 1;
+    list.push_back(t);
+    run_transfers(list);
+    if (t.start_hclk != address_edge)
+      fail($sformatf("bench: transfer after rst_n taken at hclk edge %0d, not %0d", t.start_hclk, address_edge));
+    info($sformatf("address phase %0.3f ns after clk edge %0d, %s the window: %s",
+                   previous_edge + hclk_period - armed_time, release_edge + 4, last ? "inside" : "after",
+                   t.error ? "ERROR" : "OKAY"));
+  endtask
+
+  // releases on both phases of hclk, probed at the last edge inside the window and at the first after
+  // it, the last release left to the caller
+  task automatic probe_releases();
+    che_transfer t;
+    for (int i = 0; i < 3; i++) begin
+      release_on(i / 2);
+      t = read_of((i % 2 == 0) ? ADDRESS_ID : ADDRESS_WEIGHT);
+      probe_window(t, i % 2 == 0);
+      assert_compute_reset();
+      wait_cycles(8);
+    end
+  endtask
+
+  // the error window alone, for runs at other clock phases and periods
+  task automatic test_release_window();
+    che_transfer t;
+    assert_compute_reset();
+    wait_cycles(8);
+    probe_releases();
+    release_on(1);
+    t = read_of(ADDRESS_WEIGHT);
+    probe_window(t, 0);
+  endtask
+
+  // rst_n alone under a long burst and ahb traffic; the error window after each release, to the hclk edge
 
   task automatic test_rst_n_release();
     che_plan p;
     che_plan cut;
     che_transfer t;
     che_transfer list [$];
-    realtime window_start;
-    longint first_edge;
     write_word(ADDRESS_WEIGHT, 32'd4);
     write_word(ADDRESS_DEFAULT, 32'd6);
     load_set(6, SET_SMOOTH);
@@ -1470,28 +1532,12 @@ module che_top_tb;
     run_transfers(list);
     while (ahb_busy()) @(negedge hclk);
 
-    // The compute domain leaves reset by the third clk edge after the release, and the port sees that
-    // by the third hclk edge after it. The write is driven after that edge, so its address phase is the
-    // first cycle in which an ERROR is out of bounds.
+    probe_releases();
     p = plan(141, 24);
     send(p);
-    release_compute_reset();
-    repeat (2) @(posedge clk);
-    window_start = $realtime;
-    if (window_start - (real'(release_edge) + 1.5) * clk_period > 0.001 ||
-        (real'(release_edge) + 1.5) * clk_period - window_start > 0.001)
-      fail($sformatf("bench: third clk edge after the release taken at %0t", window_start));
-    repeat (3) @(posedge hclk);
-    #(hclk_period / 4.0);
-    first_edge = hcycle + 1;
+    release_on(1);
     t = write_of(ADDRESS_WEIGHT, 32'd5);
-    list.delete();
-    list.push_back(t);
-    run_transfers(list);
-    if (t.start_hclk != first_edge)
-      fail($sformatf("bench: first transfer after rst_n taken at hclk %0d, not %0d", t.start_hclk, first_edge));
-    info($sformatf("first transfer after rst_n at hclk edge %0d ended with %s", first_edge,
-                   t.error ? "ERROR" : "OKAY"));
+    probe_window(t, 0);
 
     // registers at reset values but the one just written, and no flag from the cut burst
     check_word(ADDRESS_WEIGHT);
@@ -2472,6 +2518,7 @@ module che_top_tb;
         "reset_stream": test_reset_stream();
         "reset_ahb": test_reset_ahb();
         "rst_n_release": test_rst_n_release();
+        "release_window": test_release_window();
         "hresetn_release": test_hresetn_release();
         "ahb_traffic": test_ahb_traffic();
         "min_bursts": test_min_bursts();
