@@ -90,7 +90,7 @@ check-scan-shift-top: $(CHECKS)/models/cells.v
 	$(if $(TOP_CHAIN_LISTING),,@echo "note: the top is not stitched yet: the tiles' $(TOP_SCAN_CHAINS) chains only")
 	$(call scan_shift,top,che_top,$(TILE_NETLIST) $(TOP_NETLIST),$(CHECKS)/top/scan_chains.txt $(TOP_CHAIN_LISTING),clk$(comma)hclk,$(TOP_SCAN_CHAINS))
 
-# the reset check of the rtl on the top's netlist with the tiles' netlist
+# the reset check of the rtl on the top's netlist with the tiles' netlist, with AHB transfers after each reset
 .PHONY: check-reset-netlist
 check-reset-netlist: SIM := $(SIM)
 check-reset-netlist: SIM_DIR := $(CHECKS)/sim
@@ -98,7 +98,7 @@ check-reset-netlist: $(CHECKS)/models/cells.v
 	mkdir -p $(CHECKS)/top
 	printf '%s\n' $(CHECKS)/models/cells.v $(TILE_NETLIST) $(TOP_NETLIST) '-f tb/che_reset_check_netlist.f' > $(CHECKS)/top/reset_check.f
 	$(call simulate,$(CHECKS)/top/reset_check.f,che_reset_check_netlist_tb,$(CHECKS)/top/reset_check.log,)
-	@echo "PASS: no control output of $(TOP_NETLIST) and no st_valid of $(TILE_NETLIST) is unknown after reset"
+	@echo "PASS: no control output of $(TOP_NETLIST) and no st_valid of $(TILE_NETLIST) is unknown after reset, and every transfer after each reset ended as expected"
 
 # the bench's reset runs on the netlists of the top and the tiles, in four states. The top's
 # netlist is the routed one here, never the placed one, and a missing netlist fails.
@@ -154,6 +154,7 @@ test-own-checks: $(CHECKS)/models/cells.v
 	python3 scripts/open_input.py $(TOP_NETLIST) 'ls_ready$$_*' D $(BAD)/che_top_open_ready.v
 	$(call expect_fail,$(CHECK_MAKE) check-reset-netlist TOP_NETLIST=$(BAD)/che_top_open_ready.v CHECKS=$(BAD),$(BAD)/reset.out,reset check,'FAIL idle')
 	python3 scripts/open_input.py $(TOP_NETLIST) 'u_ahb_port.fabric_rst_n$$_DFF_P_' D $(BAD)/che_top_open_fabric_reset.v
+	$(call expect_fail,$(CHECK_MAKE) check-reset-netlist TOP_NETLIST=$(BAD)/che_top_open_fabric_reset.v CHECKS=$(BAD),$(BAD)/reset_fabric.out,reset check,'FAIL transfer after')
 	$(call expect_fail,($(CHECK_MAKE) -k simulate-netlist TOP_NETLIST=$(BAD)/che_top_open_fabric_reset.v CHECKS=$(BAD); \
 	  status=$$?; cat $(BAD)/netlist/run_*.log; exit $$status),$(BAD)/netlist.out,netlist bench,'^BENCH FAIL')
 
