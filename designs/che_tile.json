@@ -54,7 +54,7 @@
       "+test=reset_stream+rst_n_release",
       "+test=reset_ahb+hresetn_release",
       "+test=ahb_traffic",
-      "+test=min_bursts",
+      "+test=min_bursts+reset_pulses",
       "+test=full_scale",
       "+test=default_set",
       "+test=errors+error_pairs+ready_enable+nsc_cut",

@@ -97,6 +97,9 @@ module che_top_tb;
   // cycles after rst_n is released before the registers are written
   localparam int RELEASE_CYCLES = 8;
 
+  // shortest rst_n pulse after which est_data reads 0
+  localparam int CLEAR_RESET_CYCLES = 13;
+
   che_model model;
   che_random rng;
   che_random stream_rng;
@@ -163,6 +166,7 @@ module che_top_tb;
   logic [9:0] est_nsc_last;
   bit est_data_known;
   logic [511:0] est_data_last;
+  bit est_data_cleared;
   bit credit_port_known;
   logic [7:0] credit_port_last;
   longint est_beats;
@@ -400,6 +404,7 @@ module che_top_tb;
       est_nsc_last = est_nsc;
       est_data_known = 1;
       est_data_last = est_data;
+      est_data_cleared = 0;
     end else if (est_valid !== 1'b0) begin
       // before the first reset has acted outputs may still be unknown
       if (!lenient) fail("est_valid unknown");
@@ -413,7 +418,10 @@ module che_top_tb;
         if (est_sop !== 1'b0) fail("est_sop high without est_valid");
         if (est_port_known && est_port !== est_port_last) fail("est_port changed without est_valid");
         if (est_nsc_known && est_nsc !== est_nsc_last) fail("est_nsc changed without est_valid");
-        if (est_data_known && est_data !== est_data_last) fail("est_data changed without est_valid");
+        if (est_data_known && est_data !== est_data_last)
+          fail(est_data_cleared ? $sformatf("est_data not 0 after a compute reset of %0d cycles: %s",
+                                            release_edge - reset_edge, lane_difference(est_data, '0))
+                                : "est_data changed without est_valid");
       end
     end
   endfunction
@@ -468,8 +476,14 @@ module che_top_tb;
         est_nsc_known = 1;
         est_nsc_last = 10'h000;
         est_data_known = 0;
+        est_data_cleared = 0;
         credit_port_known = !$isunknown(ls_credit_port);
         credit_port_last = ls_credit_port;
+      end
+      if (release_edge - reset_edge >= CLEAR_RESET_CYCLES && e == release_edge + 2) begin
+        est_data_known = 1;
+        est_data_last = '0;
+        est_data_cleared = 1;
       end
       if (release_edge < 0 || e < release_edge) begin
         if (ls_ready !== 1'b0) fail("ls_ready not low while rst_n is asserted");
@@ -501,6 +515,7 @@ module che_top_tb;
 
   // rst_n changes here, after the checks of the cycle and before the next beat
   int reset_request;
+  int pulse_cycles;
   bit powered;
 
   always @(negedge clk) begin
@@ -520,7 +535,8 @@ module che_top_tb;
         sop_cycles.delete();
         model.compute_reset(reset_edge);
         info($sformatf("rst_n asserted for edge %0d", reset_edge));
-      end else if (reset_request == 2) begin
+      end else if (reset_request == 2 || (pulse_cycles > 0 && cycle + 1 == reset_edge + pulse_cycles)) begin
+        pulse_cycles = 0;
         rst_n = 1'b1;
         release_edge = cycle + 1;
         info($sformatf("rst_n released for edge %0d", release_edge));
@@ -538,6 +554,13 @@ module che_top_tb;
   task automatic release_compute_reset();
     reset_request = 2;
     while (reset_request != 0) @(posedge clk);
+  endtask
+
+  // rst_n low at exactly this many rising edges of clk
+  task automatic pulse_compute_reset(int cycles);
+    pulse_cycles = cycles;
+    assert_compute_reset();
+    while (pulse_cycles > 0) @(posedge clk);
   endtask
 
   task automatic wait_ready();
@@ -1018,6 +1041,7 @@ module che_top_tb;
     scan_in = '0;
     model = new(5);
     reset_request = 0;
+    pulse_cycles = 0;
     powered = 0;
     reset_edge = 1;
     release_edge = -1;
@@ -2405,6 +2429,39 @@ module che_top_tb;
       fail($sformatf("bursts of 12 after one of 816 moved P by %0.2f and R by %0.2f times", ratio_p, ratio_r));
   endtask
 
+  // rst_n pulses in mid-burst: the shortest after which est_data reads 0, and one of a single cycle
+
+  task automatic test_reset_pulses();
+    che_plan p;
+    write_word(ADDRESS_DEFAULT, 32'd11);
+    load_set(11, SET_SHARP);
+    enable_stream();
+    send(plan(150, 12));
+    p = plan(151, 60, DATA_FULL);
+    send(p);
+    wait_started(p, 100);
+    junk_idle = 1;
+    pulse_compute_reset(CLEAR_RESET_CYCLES);
+    wait_cycles(RELEASE_CYCLES);
+    write_word(ADDRESS_DEFAULT, 32'd11);
+    enable_stream();
+    send(plan(151, 16, DATA_FULL));
+    wait_drained();
+
+    p = plan(152, 60, DATA_FULL);
+    send(p);
+    wait_started(p, 100);
+    pulse_compute_reset(1);
+    wait_cycles(RELEASE_CYCLES);
+    write_word(ADDRESS_DEFAULT, 32'd11);
+    enable_stream();
+    send(plan(152, 20));
+    send(plan(150, 12));
+    wait_drained();
+    junk_idle = 0;
+    for (int port = 150; port <= 152; port++) read_row(port);
+  endtask
+
   // tests joined by + run in turn, with a compute reset between them
   task automatic run_test();
     string names [$];
@@ -2438,6 +2495,7 @@ module che_top_tb;
         "snr_select": test_snr_select();
         "nsc_cut": test_nsc_cut();
         "short_average": test_short_average();
+        "reset_pulses": test_reset_pulses();
         default: fail($sformatf("no test named %s", names[i]));
       endcase
     end
@@ -2470,6 +2528,7 @@ module che_top_tb;
     est_port_known = 0;
     est_nsc_known = 0;
     est_data_known = 0;
+    est_data_cleared = 0;
     receiver_open = 0;
     receiver_whole = 0;
     receiver_cut = 0;
