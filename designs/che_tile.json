@@ -56,7 +56,7 @@
       "+test=ahb_traffic",
       "+test=min_bursts+reset_pulses",
       "+test=full_scale",
-      "+test=default_set",
+      "+test=default_set+threshold_writes",
       "+test=errors+error_pairs+ready_enable+nsc_cut",
       "+test=ports",
       "+test=random+snr_select+short_average +seed=1",

@@ -352,7 +352,7 @@ Offsets are from the block's base address.
      - none
      - bits ``32q+31:32q`` of the 128-bit row
 
-Unlisted offsets, including variants 5 to 7 (0x5400 to 0x5FFF), return ERROR. Bits 63:60 of a coefficient word are stored but not used. A register change takes effect for the next header or update that reads it, so its order against traffic is free. The update reads ``WEIGHT`` with the port's row and the thresholds when its selection starts. Register bits outside the listed fields read as 0.
+Unlisted offsets, including variants 5 to 7 (0x5400 to 0x5FFF), return ERROR. Bits 63:60 of a coefficient word are stored but not used. A register change takes effect for the next header or update that reads it, so its order against traffic is free. The update reads ``WEIGHT`` with the port's row, and it takes all 22 thresholds in one cycle when its selection starts, so a set is never chosen from a mix of values from before and after a threshold write. Register bits outside the listed fields read as 0.
 
 The statistics row holds:
 

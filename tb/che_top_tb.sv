@@ -2462,6 +2462,83 @@ module che_top_tb;
     for (int port = 150; port <= 152; port++) read_row(port);
   endtask
 
+  // SNR_THRESHOLD[0] and DS_THRESHOLD[14] written back to back while an update selects its set, at a
+  // sweep of offsets. Each pair turns both over, so the four register mixes give four different sets,
+  // and the set must come from one of the three states that the writes step through.
+
+  task automatic test_threshold_writes();
+    localparam int PORT = 170;
+    localparam int FIRST_OFFSET = 14;
+    localparam int TRIALS = 8;
+    che_plan p;
+    che_transfer list [$];
+    che_transfer t;
+    che_fields_t fields;
+    logic [15:0] ds_state [15];
+    logic [15:0] snr_state [7];
+    logic [15:0] snr_old;
+    logic [15:0] ds_old;
+    logic [127:0] row [4];
+    int seen [4];
+    int state;
+    write_word(ADDRESS_DEFAULT, 32'd125);
+    load_set(125, SET_SMOOTH);
+    write_word(snr_address(0), 32'hffff);
+    enable_stream();
+    foreach (seen[i]) seen[i] = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      snr_old = model.snr_threshold[0];
+      ds_old = model.ds_threshold[14];
+      p = plan(PORT, 12, DATA_FULL);
+      p.init = 1;
+      send(p);
+      wait_finished(p);
+      wait_cycles(FIRST_OFFSET + 2 * trial);
+      list.delete();
+      t = write_of(snr_address(0), {16'h0, ~snr_old});
+      list.push_back(t);
+      t = write_of(ds_address(14), {16'h0, ~ds_old});
+      list.push_back(t);
+      run_transfers(list);
+      wait_credit(PORT);
+
+      // rows of the states before, between and after the writes, and of the mix
+      fields = scaled(model.last_sums[PORT]);
+      for (int k = 0; k < 4; k++) begin
+        ds_state = model.ds_threshold;
+        snr_state = model.snr_threshold;
+        if (k == 0 || k == 3) snr_state[0] = snr_old;
+        if (k <= 1) ds_state[14] = ds_old;
+        fields.set = select_set(fields, ds_state, snr_state);
+        row[k] = pack_row(fields);
+      end
+      for (int k = 0; k < 4; k++)
+        for (int j = 0; j < k; j++)
+          if (row[k][6:0] == row[j][6:0]) fail($sformatf("bench: threshold states %0d and %0d give one set", j, k));
+
+      t = read_of(row_address(PORT, 0));
+      t.expect_error = 0;
+      list.delete();
+      list.push_back(t);
+      run_transfers(list);
+      state = -1;
+      for (int k = 0; k < 4; k++) if (t.rdata === row[k][31:0]) state = k;
+      if (state == 3)
+        fail($sformatf("set %0d of port %0d mixes SNR_THRESHOLD[0] from before the writes with DS_THRESHOLD[14] %s",
+                       t.rdata[6:0], PORT, "from after them"));
+      else if (state < 0)
+        fail($sformatf("row word 0 of port %0d is %h, expected %h, %h or %h", PORT, t.rdata, row[0][31:0], row[1][31:0],
+                       row[2][31:0]));
+      else
+        seen[state]++;
+      model.rows[PORT].settle(row[(state < 0) ? 2 : state]);
+      model.stat_latch_key = -1;
+    end
+    info($sformatf("sets from the thresholds before the writes %0d times, between them %0d, after them %0d", seen[0],
+                   seen[1], seen[2]));
+    read_row(PORT);
+  endtask
+
   // tests joined by + run in turn, with a compute reset between them
   task automatic run_test();
     string names [$];
@@ -2496,6 +2573,7 @@ module che_top_tb;
         "nsc_cut": test_nsc_cut();
         "short_average": test_short_average();
         "reset_pulses": test_reset_pulses();
+        "threshold_writes": test_threshold_writes();
         default: fail($sformatf("no test named %s", names[i]));
       endcase
     end
