@@ -65,9 +65,9 @@
       "+test=reset_stream+rst_n_release",
       "+test=reset_ahb+hresetn_release",
       "+test=ahb_traffic",
-      "+test=min_bursts+reset_pulses",
+      "+test=min_bursts+reset_pulses+access_times +hclk_phase_ns=0.75",
       "+test=full_scale",
-      "+test=default_set+threshold_writes",
+      "+test=default_set+threshold_writes+access_times +hclk_phase_ns=1.15",
       "+test=errors+error_pairs+ready_enable+nsc_cut",
       "+test=ports",
       "+test=random+snr_select+short_average +seed=1",

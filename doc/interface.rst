@@ -291,7 +291,7 @@ AHB-Lite port
 
 The port is an AHB-Lite subordinate with a 32-bit data bus. A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high at an ``hclk`` edge (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY. Only word transfers are supported. A transfer with ``hsize`` other than 2, an address that is not word aligned, or an address outside the map gets a two-cycle ERROR response. Writes to read-only bits are ignored.
 
-Every taken transfer crosses to the compute domain. ``hreadyout`` is low in the data phase until the access is done there, and the transfer then ends with OKAY (with ``hrdata`` for a read) or ERROR. An access waits for a free memory cycle, so its number of wait states is not fixed. It is at most 40 ``hclk`` cycles when the stream and the statistics update leave the memory free.
+Every taken transfer crosses to the compute domain. ``hreadyout`` is low in the data phase until the access is done there, and the transfer then ends with OKAY (with ``hrdata`` for a read) or ERROR. An access waits for a free memory cycle, so its number of wait states is not fixed. Outside the resets, and when the stream and the statistics update leave the memories free, a transfer ends no later than 5 ``hclk`` cycles plus 6 ``clk`` cycles after the ``hclk`` edge of its address phase, and no later than 6 ``hclk`` cycles plus 9 ``clk`` cycles after the edge at which the previous transfer ended. A transfer ends at the first ``hclk`` edge at which ``hreadyout`` is sampled high. Both bounds allow a whole cycle of the receiving clock at each crossing between the clocks, so they hold for any phase between ``clk`` and ``hclk``.
 
 Register map
 ~~~~~~~~~~~~

@@ -91,7 +91,6 @@ module che_top_tb;
   real clk_period;
   real hclk_period;
   real hclk_phase;
-  bit nominal_clocks;
   real limit_ns;
 
   // cycles after rst_n is released before the registers are written
@@ -113,10 +112,17 @@ module che_top_tb;
   // edges at which hresetn was low, so that no output is judged before the reset has acted
   longint hreset_edges;
 
+  // last rising edge of hclk, and the end of the last transfer that ended with OKAY since either reset,
+  // which is the next rising edge after the one at which hreadyout rose
+  realtime hclk_rise;
+  realtime last_end;
+  int resets_seen;
+
   always @(posedge clk) cycle++;
 
   always @(posedge hclk) begin
     hcycle++;
+    hclk_rise = $realtime;
     if (hresetn === 1'b1) hreset_edges = 0;
     else hreset_edges++;
   end
@@ -534,6 +540,7 @@ module che_top_tb;
         stream_blocked = 1;
         sop_cycles.delete();
         model.compute_reset(reset_edge);
+        resets_seen++;
         info($sformatf("rst_n asserted for edge %0d", reset_edge));
       end else if (reset_request == 2 || (pulse_cycles > 0 && cycle + 1 == reset_edge + pulse_cycles)) begin
         pulse_cycles = 0;
@@ -632,6 +639,8 @@ module che_top_tb;
     t.taken = 1;
     t.start = cycle;
     t.start_hclk = hcycle + 1;
+    t.address_edge = hclk_rise + hclk_period;
+    t.reset_mark = resets_seen;
     t.busy_mark = activity;
     if (t.write && t.expect_error < 0)
       t.model_response = (model.ahb_write_start(t.address, t.size, t.data, t.start) == AHB_ERROR) ? 1 : 0;
@@ -648,15 +657,26 @@ module che_top_tb;
     bit checkable;
     bit expected_error;
     bit quiet;
+    realtime limit;
     che_resp_t read_response;
     t.complete = 1;
     t.done = cycle;
+    t.end_edge = hclk_rise + hclk_period;
     t.error = response;
     t.rdata = data;
     transfers_done++;
     quiet = t.busy_mark == activity && model.est_queue.size() == 0 && model.credit_queue.size() == 0;
-    if (nominal_clocks && quiet && t.waits > 40)
-      fail($sformatf("access to %h took %0d wait states with the memories free", t.address, t.waits));
+    if (t.reset_mark != resets_seen) last_end = -1.0;
+    if (quiet && last_end >= 0.0) begin
+      limit = t.address_edge + 5.0 * hclk_period + 6.0 * clk_period;
+      if (last_end + 6.0 * hclk_period + 9.0 * clk_period > limit)
+        limit = last_end + 6.0 * hclk_period + 9.0 * clk_period;
+      if (t.end_edge > limit + 0.0005)
+        fail($sformatf("access to %h with the memories free ended %0.3f ns after its address phase and %0.3f ns %s",
+                       t.address, t.end_edge - t.address_edge, t.end_edge - last_end,
+                       $sformatf("after the previous transfer, %0.3f ns beyond the bound", t.end_edge - limit)));
+    end
+    last_end = (response === 1'b0 && t.reset_mark == resets_seen) ? t.end_edge : -1.0;
     if (t.write) begin
       expected_error = (t.expect_error >= 0) ? t.expect_error[0] : t.model_response[0];
       if (response !== expected_error)
@@ -715,6 +735,7 @@ module che_top_tb;
         hresetn = 1'b0;
         abort_transfers();
         model.ahb_reset();
+        resets_seen++;
       end else if (hreset_edges > 0 && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
         fail("hreadyout low or hresp high while hresetn is asserted");
       end
@@ -2169,6 +2190,8 @@ module che_top_tb;
       clear_status(rng.word());
     end
     foreach (pool[i]) read_known_row(pool[i]);
+    wait_drained();
+    access_probe();
   endtask
 
   // ls_ready before and after CONTROL.enable, and again after a compute reset in mid-traffic
@@ -2539,6 +2562,33 @@ module che_top_tb;
     read_row(PORT);
   endtask
 
+  // coefficient transfers with the memories free, back to back and after idle gaps of every length up to
+  // a dozen cycles, so that at the other hclk periods the address phases meet clk at many phases
+  task automatic access_probe();
+    che_transfer list [$];
+    che_transfer t;
+    logic [31:0] data;
+    for (int gap = 0; gap < 12; gap++) begin
+      list.delete();
+      t = read_of(coef_address(4, 127, 0));
+      if (!model.coef[4][127].known()) t.expect_error = 0;
+      list.push_back(t);
+      t = write_of(coef_address(4, 127, 0), rng.word());
+      list.push_back(t);
+      t = write_of(coef_address(4, 127, 1), rng.word());
+      list.push_back(t);
+      run_transfers(list);
+      repeat (gap) @(negedge hclk);
+      read_word(coef_address(4, 127, 0), data);
+      repeat (4) @(negedge hclk);
+    end
+  endtask
+
+  task automatic test_access_times();
+    wait_drained();
+    access_probe();
+  endtask
+
   // tests joined by + run in turn, with a compute reset between them
   task automatic run_test();
     string names [$];
@@ -2574,6 +2624,7 @@ module che_top_tb;
         "short_average": test_short_average();
         "reset_pulses": test_reset_pulses();
         "threshold_writes": test_threshold_writes();
+        "access_times": test_access_times();
         default: fail($sformatf("no test named %s", names[i]));
       endcase
     end
@@ -2587,13 +2638,15 @@ module che_top_tb;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.0;
     if (!$value$plusargs("hclk_ns=%f", hclk_period)) hclk_period = 2.0;
     if (!$value$plusargs("hclk_phase_ns=%f", hclk_phase)) hclk_phase = 0.3;
-    nominal_clocks = (clk_period > 0.99 && clk_period < 1.01 && hclk_period > 1.98 && hclk_period < 2.02);
     rng = new(seed * 1000 + 17);
     ahb_rng = new(seed * 7919 + 3);
     stream_rng = new(seed * 104729 + 11);
     cycle = 0;
     hcycle = 0;
     hreset_edges = 0;
+    hclk_rise = 0.0;
+    last_end = -1.0;
+    resets_seen = 0;
     failures = 0;
     model_errors_seen = 0;
     idle_left = 0;
