@@ -56,7 +56,7 @@
       "+test=ahb_traffic",
       "+test=min_bursts+reset_pulses+access_times +hclk_phase_ns=0.75",
       "+test=full_scale",
-      "+test=default_set+threshold_writes+access_times +hclk_phase_ns=1.15",
+      "+test=default_set+threshold_writes+reset_writes+access_times +hclk_phase_ns=1.15",
       "+test=errors+error_pairs+ready_enable+nsc_cut",
       "+test=ports",
       "+test=random+snr_select+short_average +seed=1",

@@ -678,6 +678,8 @@ module che_top_tb;
     end
     last_end = (response === 1'b0 && t.reset_mark == resets_seen) ? t.end_edge : -1.0;
     if (t.write) begin
+      // a write that meets a compute reset may end either way and leaves the reset values
+      if (t.expect_error == 2) return;
       expected_error = (t.expect_error >= 0) ? t.expect_error[0] : t.model_response[0];
       if (response !== expected_error)
         fail($sformatf("write %h to %h: hresp %b, expected %b", t.data, t.address, response, expected_error));
@@ -2562,6 +2564,23 @@ module che_top_tb;
     read_row(PORT);
   endtask
 
+  // a threshold write met by a one-cycle compute reset, at a sweep of delays from its address phase,
+  // so that the reset acts in the cycle in which the write is decoded
+  task automatic test_reset_writes();
+    che_transfer t;
+    for (int delay = 0; delay < 10; delay++) begin
+      t = write_of(ds_address(1), 32'h5a00 + delay);
+      t.expect_error = 2;
+      ahb_queue.push_back(t);
+      while (!t.taken) @(negedge clk);
+      wait_cycles(delay);
+      pulse_compute_reset(1);
+      while (!t.complete) @(negedge hclk);
+      wait_cycles(12);
+      check_word(ds_address(1));
+    end
+  endtask
+
   // coefficient transfers with the memories free, back to back and after idle gaps of every length up to
   // a dozen cycles, so that at the other hclk periods the address phases meet clk at many phases
   task automatic access_probe();
@@ -2625,6 +2644,7 @@ module che_top_tb;
         "reset_pulses": test_reset_pulses();
         "threshold_writes": test_threshold_writes();
         "access_times": test_access_times();
+        "reset_writes": test_reset_writes();
         default: fail($sformatf("no test named %s", names[i]));
       endcase
     end
