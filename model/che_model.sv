@@ -690,6 +690,25 @@ package che_model_pkg;
       return total;
     endfunction
 
+    // scaled sums that a burst of these beats will give with the newest words of its set
+    function che_fields_t predicted_fields(logic [511:0] data [$], int nsc, int set);
+      che_burst b;
+      logic [31:0] window [5];
+      int k;
+      int s;
+      b = new(-1, 0, nsc, set, 1, 0);
+      foreach (data[i]) b.x.push_back(data[i]);
+      for (int beat = 0; beat < 4 * nsc; beat++) begin
+        k = beat % nsc;
+        s = window_start(k, nsc, taps);
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int t = 0; t < 5; t++) window[t] = (t < taps) ? b.x[beat - k + s + t][32 * lane +: 32] : 32'h0;
+          b.est[beat][32 * lane +: 32] = fir_sample(coef[k - s][set].current()[63:0], taps, window);
+        end
+      end
+      return scaled(burst_sums(b));
+    endfunction
+
     function void update(che_burst b, longint cycle);
       che_sums sums;
       che_credit_item credit;

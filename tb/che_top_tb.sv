@@ -257,7 +257,7 @@ module che_top_tb;
     if (current == null) begin
       if (idle_left == 0 && plans.size() > 0 && !stream_blocked && may_start(plans[0])) begin
         current = plans.pop_front();
-        make_data(current, stream_rng);
+        if (!current.prepared) make_data(current, stream_rng);
         current.started = 1;
         current.first_cycle = cycle + 1;
         sent = 0;
@@ -2581,6 +2581,45 @@ module che_top_tb;
     end
   endtask
 
+  // thresholds a little beyond their ties for a burst whose sums are known before it is sent, so that a
+  // product of the selection that is off by a small amount changes the set
+  task automatic test_near_ties();
+    localparam int PORT = 180;
+    che_plan p;
+    che_fields_t x;
+    longint a;
+    longint b;
+    longint m;
+    longint threshold;
+    write_word(ADDRESS_DEFAULT, 32'd26);
+    load_set(26, SET_SMOOTH);
+    p = plan(PORT, 12, DATA_CHANNEL);
+    p.amplitude = 400;
+    p.noise = 300;
+    p.init = 1;
+    make_data(p, rng);
+    p.prepared = 1;
+    x = model.predicted_fields(p.data, p.nsc, 26);
+    a = abs_value(x.cr);
+    b = abs_value(x.ci);
+    m = (a > b) ? a + (b >> 1) : b + (a >> 1);
+    info($sformatf("near ties for P %0d, R %0d, M %0d", x.p, x.r, m));
+
+    // each SNR threshold just fails and each delay-spread threshold just counts
+    for (int j = 0; j < 7; j++) begin
+      threshold = (x.r > 0) ? (x.p * 256) / x.r + 1 + j : 16'hffff;
+      write_word(snr_address(j), (threshold > 16'hffff) ? 32'hffff : 32'(threshold));
+    end
+    for (int i = 0; i < 15; i++) begin
+      threshold = (x.p > 0) ? (m * 65536) / x.p + 1 + i : 0;
+      write_word(ds_address(i), (threshold > 16'hffff) ? 32'hffff : 32'(threshold));
+    end
+    enable_stream();
+    send(p);
+    wait_drained();
+    read_row(PORT);
+  endtask
+
   // coefficient transfers with the memories free, back to back and after idle gaps of every length up to
   // a dozen cycles, so that at the other hclk periods the address phases meet clk at many phases
   task automatic access_probe();
@@ -2645,6 +2684,7 @@ module che_top_tb;
         "threshold_writes": test_threshold_writes();
         "access_times": test_access_times();
         "reset_writes": test_reset_writes();
+        "near_ties": test_near_ties();
         default: fail($sformatf("no test named %s", names[i]));
       endcase
     end
