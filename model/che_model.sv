@@ -933,6 +933,8 @@ package che_model_pkg;
                 return AHB_OKAY;
               end
               rows[index].candidates(start, done, candidate);
+              // a read taken after the last beat of its port's burst waits for that burst's update
+              while (candidate.size() > 1 && rows[index].earliest[candidate[1]] < start) void'(candidate.pop_front());
               foreach (candidate[c]) stat_latch.push_back(rows[index].value[candidate[c]]);
             end
           end
