@@ -2581,10 +2581,12 @@ module che_top_tb;
     end
   endtask
 
-  // thresholds a little beyond their ties for a burst whose sums are known before it is sent, so that a
-  // product of the selection that is off by a small amount changes the set
+  // thresholds a little beyond their ties for bursts whose sums are known before they are sent, so that a
+  // product of the selection that is off by a small amount changes the set. Whether an error reaches the
+  // compare depends on the operands, so four bursts with other data are tried.
   task automatic test_near_ties();
     localparam int PORT = 180;
+    localparam int TRIALS = 4;
     che_plan p;
     che_fields_t x;
     longint a;
@@ -2593,31 +2595,32 @@ module che_top_tb;
     longint threshold;
     write_word(ADDRESS_DEFAULT, 32'd26);
     load_set(26, SET_SMOOTH);
-    p = plan(PORT, 12, DATA_CHANNEL);
-    p.amplitude = 400;
-    p.noise = 300;
-    p.init = 1;
-    make_data(p, rng);
-    p.prepared = 1;
-    x = model.predicted_fields(p.data, p.nsc, 26);
-    a = abs_value(x.cr);
-    b = abs_value(x.ci);
-    m = (a > b) ? a + (b >> 1) : b + (a >> 1);
-    info($sformatf("near ties for P %0d, R %0d, M %0d", x.p, x.r, m));
-
-    // each SNR threshold just fails and each delay-spread threshold just counts
-    for (int j = 0; j < 7; j++) begin
-      threshold = (x.r > 0) ? (x.p * 256) / x.r + 1 + j : 16'hffff;
-      write_word(snr_address(j), (threshold > 16'hffff) ? 32'hffff : 32'(threshold));
-    end
-    for (int i = 0; i < 15; i++) begin
-      threshold = (x.p > 0) ? (m * 65536) / x.p + 1 + i : 0;
-      write_word(ds_address(i), (threshold > 16'hffff) ? 32'hffff : 32'(threshold));
-    end
     enable_stream();
-    send(p);
-    wait_drained();
-    read_row(PORT);
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      p = plan(PORT, 12, DATA_CHANNEL);
+      p.amplitude = 400;
+      p.noise = 300;
+      p.init = 1;
+      make_data(p, rng);
+      p.prepared = 1;
+      x = model.predicted_fields(p.data, p.nsc, 26);
+      a = abs_value(x.cr);
+      b = abs_value(x.ci);
+      m = (a > b) ? a + (b >> 1) : b + (a >> 1);
+
+      // two SNR thresholds just fail and four delay-spread thresholds just count; the rest stay at 0
+      for (int j = 0; j < 2; j++) begin
+        threshold = (x.r > 0) ? (x.p * 256) / x.r + 1 + 2 * j : 16'hffff;
+        write_word(snr_address(j), (threshold > 16'hffff) ? 32'hffff : 32'(threshold));
+      end
+      for (int i = 0; i < 4; i++) begin
+        threshold = (x.p > 0) ? (m * 65536) / x.p + 1 + 3 * i : 0;
+        write_word(ds_address(i), (threshold > 16'hffff) ? 32'hffff : 32'(threshold));
+      end
+      send(p);
+      wait_drained();
+      check_word(row_address(PORT, 0));
+    end
   endtask
 
   // coefficient transfers with the memories free, back to back and after idle gaps of every length up to
