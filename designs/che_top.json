@@ -65,11 +65,11 @@
       "+test=reset_stream+rst_n_release",
       "+test=reset_ahb+hresetn_release",
       "+test=ahb_traffic",
-      "+test=min_bursts+release_window +hclk_phase_ns=0.45",
-      "+test=full_scale",
-      "+test=default_set+release_window +hclk_phase_ns=0.55",
+      "+test=min_bursts+reset_pulses+near_ties+access_times +hclk_phase_ns=0.75",
+      "+test=full_scale+release_window +hclk_phase_ns=0.45",
+      "+test=default_set+threshold_writes+reset_writes+access_times +hclk_phase_ns=1.15",
       "+test=errors+error_pairs+ready_enable+nsc_cut+status_clear",
-      "+test=ports",
+      "+test=ports+release_window +hclk_phase_ns=0.55",
       "+test=random+snr_select+short_average +seed=1",
       "+test=random+release_window +seed=2 +hclk_ns=1.7",
       "+test=random+release_window +seed=3 +hclk_ns=3.1"

@@ -170,7 +170,7 @@ Otherwise the burst is rejected (see Protocol errors). A beat with ``ls_valid`` 
 Estimates
 ~~~~~~~~~
 
-Every accepted beat produces one estimate beat. The latency is counted from the input port register to the output port register. A beat on ``ls_*`` at rising edge ``t`` is captured by the input port register at that edge, and its estimate is captured by the output port register at edge ``t + 16`` and so stands on ``est_*`` from that edge until edge ``t + 17``, for every tap count and with no stall. The latency is therefore 16 cycles. ``est_valid`` is high exactly in the cycles that follow such edges. ``est_sop`` is high with the estimate of beat 0, and ``est_port`` and ``est_nsc`` hold the burst's port and ``ls_nsc`` on every estimate beat, so that the receiver can place estimate beat ``b`` at sweep ``b / est_nsc`` and subcarrier ``b mod est_nsc`` from the first beat. On cycles with ``est_valid`` low, ``est_sop`` is low and ``est_port``, ``est_nsc`` and ``est_data`` keep the values of the last estimate beat. After a compute reset ``est_port`` and ``est_nsc`` are 0 and ``est_data`` is undefined until the first estimate.
+Every accepted beat produces one estimate beat. The latency is counted from the input port register to the output port register. A beat on ``ls_*`` at rising edge ``t`` is captured by the input port register at that edge, and its estimate is captured by the output port register at edge ``t + 16`` and so stands on ``est_*`` from that edge until edge ``t + 17``, for every tap count and with no stall. The latency is therefore 16 cycles. ``est_valid`` is high exactly in the cycles that follow such edges. ``est_sop`` is high with the estimate of beat 0, and ``est_port`` and ``est_nsc`` hold the burst's port and ``ls_nsc`` on every estimate beat, so that the receiver can place estimate beat ``b`` at sweep ``b / est_nsc`` and subcarrier ``b mod est_nsc`` from the first beat. On cycles with ``est_valid`` low, ``est_sop`` is low and ``est_port``, ``est_nsc`` and ``est_data`` keep the values of the last estimate beat. After a compute reset ``est_port`` and ``est_nsc`` are 0 until the first estimate. If ``rst_n`` was held low for at least 13 cycles, ``est_data`` is 0 from the second cycle after its release until the first estimate, so no estimate from before the reset is seen again. After a shorter reset ``est_data`` is undefined until the first estimate.
 
 A burst whose estimates number fewer than ``4 * est_nsc`` before the next ``est_sop`` was cut (see Protocol errors and Resets), and the receiver must discard it. The estimates of a burst cut by a compute reset simply stop, so a receiver that is reset with the block discards the partial burst it holds. Because every lane carries the same beat, a sustained stream gives 16 estimates a cycle.
 
@@ -295,7 +295,7 @@ AHB-Lite port
 
 The port is an AHB-Lite subordinate with a 32-bit data bus. A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high at an ``hclk`` edge (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY. Only word transfers are supported. A transfer with ``hsize`` other than 2, an address that is not word aligned, or an address outside the map gets a two-cycle ERROR response. Writes to read-only bits are ignored.
 
-Every taken transfer crosses to the compute domain. ``hreadyout`` is low in the data phase until the access is done there, and the transfer then ends with OKAY (with ``hrdata`` for a read) or ERROR. An access waits for a free memory cycle, so its number of wait states is not fixed. It is at most 40 ``hclk`` cycles when the stream and the statistics update leave the memory free.
+Every taken transfer crosses to the compute domain. ``hreadyout`` is low in the data phase until the access is done there, and the transfer then ends with OKAY (with ``hrdata`` for a read) or ERROR. An access waits for a free memory cycle, so its number of wait states is not fixed. Outside the resets, and when the stream and the statistics update leave the memories free, a transfer ends no later than 5 ``hclk`` cycles plus 6 ``clk`` cycles after the ``hclk`` edge of its address phase, and no later than 6 ``hclk`` cycles plus 9 ``clk`` cycles after the edge at which the previous transfer ended. A transfer ends at the first ``hclk`` edge at which ``hreadyout`` is sampled high. Both bounds allow a whole cycle of the receiving clock at each crossing between the clocks, so they hold for any phase between ``clk`` and ``hclk``.
 
 Register map
 ~~~~~~~~~~~~
@@ -356,7 +356,7 @@ Offsets are from the block's base address.
      - none
      - bits ``32q+31:32q`` of the 128-bit row
 
-Unlisted offsets, including variants 5 to 7 (0x5400 to 0x5FFF), return ERROR. Bits 63:60 of a coefficient word are stored but not used. A register change takes effect for the next header or update that reads it, so its order against traffic is free. The update reads ``WEIGHT`` with the port's row and the thresholds when its selection starts. Register bits outside the listed fields read as 0.
+Unlisted offsets, including variants 5 to 7 (0x5400 to 0x5FFF), return ERROR. Bits 63:60 of a coefficient word are stored but not used. A register change takes effect for the next header or update that reads it, so its order against traffic is free. The update reads ``WEIGHT`` with the port's row, and it takes all 22 thresholds in one cycle when its selection starts, so a set is never chosen from a mix of values from before and after a threshold write. Register bits outside the listed fields read as 0.
 
 The statistics row holds:
 

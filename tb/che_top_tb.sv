@@ -91,11 +91,13 @@ module che_top_tb;
   real clk_period;
   real hclk_period;
   real hclk_phase;
-  bit nominal_clocks;
   real limit_ns;
 
   // cycles after rst_n is released before the registers are written
   localparam int RELEASE_CYCLES = 8;
+
+  // shortest rst_n pulse after which est_data reads 0
+  localparam int CLEAR_RESET_CYCLES = 13;
 
   che_model model;
   che_random rng;
@@ -110,10 +112,17 @@ module che_top_tb;
   // edges at which hresetn was low, so that no output is judged before the reset has acted
   longint hreset_edges;
 
+  // last rising edge of hclk, and the end of the last transfer that ended with OKAY since either reset,
+  // which is the next rising edge after the one at which hreadyout rose
+  realtime hclk_rise;
+  realtime last_end;
+  int resets_seen;
+
   always @(posedge clk) cycle++;
 
   always @(posedge hclk) begin
     hcycle++;
+    hclk_rise = $realtime;
     if (hresetn === 1'b1) hreset_edges = 0;
     else hreset_edges++;
   end
@@ -163,6 +172,7 @@ module che_top_tb;
   logic [9:0] est_nsc_last;
   bit est_data_known;
   logic [511:0] est_data_last;
+  bit est_data_cleared;
   bit credit_port_known;
   logic [7:0] credit_port_last;
   longint est_beats;
@@ -248,7 +258,7 @@ module che_top_tb;
     if (current == null) begin
       if (idle_left == 0 && plans.size() > 0 && !stream_blocked && may_start(plans[0])) begin
         current = plans.pop_front();
-        make_data(current, stream_rng);
+        if (!current.prepared) make_data(current, stream_rng);
         current.started = 1;
         current.first_cycle = cycle + 1;
         sent = 0;
@@ -401,6 +411,7 @@ module che_top_tb;
       est_nsc_last = est_nsc;
       est_data_known = 1;
       est_data_last = est_data;
+      est_data_cleared = 0;
     end else if (est_valid !== 1'b0) begin
       // before the first reset has acted outputs may still be unknown
       if (!lenient) fail("est_valid unknown");
@@ -414,7 +425,10 @@ module che_top_tb;
         if (est_sop !== 1'b0) fail("est_sop high without est_valid");
         if (est_port_known && est_port !== est_port_last) fail("est_port changed without est_valid");
         if (est_nsc_known && est_nsc !== est_nsc_last) fail("est_nsc changed without est_valid");
-        if (est_data_known && est_data !== est_data_last) fail("est_data changed without est_valid");
+        if (est_data_known && est_data !== est_data_last)
+          fail(est_data_cleared ? $sformatf("est_data not 0 after a compute reset of %0d cycles: %s",
+                                            release_edge - reset_edge, lane_difference(est_data, '0))
+                                : "est_data changed without est_valid");
       end
     end
   endfunction
@@ -469,8 +483,14 @@ module che_top_tb;
         est_nsc_known = 1;
         est_nsc_last = 10'h000;
         est_data_known = 0;
+        est_data_cleared = 0;
         credit_port_known = !$isunknown(ls_credit_port);
         credit_port_last = ls_credit_port;
+      end
+      if (release_edge - reset_edge >= CLEAR_RESET_CYCLES && e == release_edge + 2) begin
+        est_data_known = 1;
+        est_data_last = '0;
+        est_data_cleared = 1;
       end
       if (release_edge < 0 || e < release_edge) begin
         if (ls_ready !== 1'b0) fail("ls_ready not low while rst_n is asserted");
@@ -502,6 +522,7 @@ module che_top_tb;
 
   // rst_n changes here, after the checks of the cycle and before the next beat
   int reset_request;
+  int pulse_cycles;
   bit powered;
 
   always @(negedge clk) begin
@@ -520,8 +541,10 @@ module che_top_tb;
         stream_blocked = 1;
         sop_cycles.delete();
         model.compute_reset(reset_edge);
+        resets_seen++;
         info($sformatf("rst_n asserted for edge %0d", reset_edge));
-      end else if (reset_request == 2) begin
+      end else if (reset_request == 2 || (pulse_cycles > 0 && cycle + 1 == reset_edge + pulse_cycles)) begin
+        pulse_cycles = 0;
         rst_n = 1'b1;
         release_edge = cycle + 1;
         info($sformatf("rst_n released for edge %0d", release_edge));
@@ -539,6 +562,13 @@ module che_top_tb;
   task automatic release_compute_reset();
     reset_request = 2;
     while (reset_request != 0) @(posedge clk);
+  endtask
+
+  // rst_n low at exactly this many rising edges of clk
+  task automatic pulse_compute_reset(int cycles);
+    pulse_cycles = cycles;
+    assert_compute_reset();
+    while (pulse_cycles > 0) @(posedge clk);
   endtask
 
   task automatic wait_ready();
@@ -619,6 +649,8 @@ module che_top_tb;
     t.taken = 1;
     t.start = cycle;
     t.start_hclk = hcycle + 1;
+    t.address_edge = hclk_rise + hclk_period;
+    t.reset_mark = resets_seen;
     t.busy_mark = activity;
     if (t.write) t.effect = register_edge();
     if (t.write && t.expect_error < 0)
@@ -636,16 +668,29 @@ module che_top_tb;
     bit checkable;
     bit expected_error;
     bit quiet;
+    realtime limit;
     che_resp_t read_response;
     t.complete = 1;
     t.done = cycle;
+    t.end_edge = hclk_rise + hclk_period;
     t.error = response;
     t.rdata = data;
     transfers_done++;
     quiet = t.busy_mark == activity && model.est_queue.size() == 0 && model.credit_queue.size() == 0;
-    if (nominal_clocks && quiet && t.waits > 40)
-      fail($sformatf("access to %h took %0d wait states with the memories free", t.address, t.waits));
+    if (t.reset_mark != resets_seen) last_end = -1.0;
+    if (quiet && last_end >= 0.0) begin
+      limit = t.address_edge + 5.0 * hclk_period + 6.0 * clk_period;
+      if (last_end + 6.0 * hclk_period + 9.0 * clk_period > limit)
+        limit = last_end + 6.0 * hclk_period + 9.0 * clk_period;
+      if (t.end_edge > limit + 0.0005)
+        fail($sformatf("access to %h with the memories free ended %0.3f ns after its address phase and %0.3f ns %s",
+                       t.address, t.end_edge - t.address_edge, t.end_edge - last_end,
+                       $sformatf("after the previous transfer, %0.3f ns beyond the bound", t.end_edge - limit)));
+    end
+    last_end = (response === 1'b0 && t.reset_mark == resets_seen) ? t.end_edge : -1.0;
     if (t.write) begin
+      // a write that meets a compute reset may end either way and leaves the reset values
+      if (t.expect_error == 2) return;
       expected_error = (t.expect_error >= 0) ? t.expect_error[0] : t.model_response[0];
       if (response !== expected_error)
         fail($sformatf("write %h to %h: hresp %b, expected %b", t.data, t.address, response, expected_error));
@@ -703,6 +748,7 @@ module che_top_tb;
         hresetn = 1'b0;
         abort_transfers();
         model.ahb_reset();
+        resets_seen++;
       end else if (hreset_edges > 0 && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
         fail("hreadyout low or hresp high while hresetn is asserted");
       end
@@ -1029,6 +1075,7 @@ module che_top_tb;
     scan_in = '0;
     model = new(5);
     reset_request = 0;
+    pulse_cycles = 0;
     powered = 0;
     reset_edge = 1;
     release_edge = -1;
@@ -2238,6 +2285,8 @@ module che_top_tb;
       clear_status(rng.word());
     end
     foreach (pool[i]) read_known_row(pool[i]);
+    wait_drained();
+    access_probe();
   endtask
 
   // ls_ready before and after CONTROL.enable, and again after a compute reset in mid-traffic
@@ -2498,6 +2547,202 @@ module che_top_tb;
       fail($sformatf("bursts of 12 after one of 816 moved P by %0.2f and R by %0.2f times", ratio_p, ratio_r));
   endtask
 
+  // rst_n pulses in mid-burst: the shortest after which est_data reads 0, and one of a single cycle
+
+  task automatic test_reset_pulses();
+    che_plan p;
+    write_word(ADDRESS_DEFAULT, 32'd11);
+    load_set(11, SET_SHARP);
+    enable_stream();
+    send(plan(150, 12));
+    p = plan(151, 60, DATA_FULL);
+    send(p);
+    wait_started(p, 100);
+    junk_idle = 1;
+    pulse_compute_reset(CLEAR_RESET_CYCLES);
+    wait_cycles(RELEASE_CYCLES);
+    write_word(ADDRESS_DEFAULT, 32'd11);
+    enable_stream();
+    send(plan(151, 16, DATA_FULL));
+    wait_drained();
+
+    p = plan(152, 60, DATA_FULL);
+    send(p);
+    wait_started(p, 100);
+    pulse_compute_reset(1);
+    wait_cycles(RELEASE_CYCLES);
+    write_word(ADDRESS_DEFAULT, 32'd11);
+    enable_stream();
+    send(plan(152, 20));
+    send(plan(150, 12));
+    wait_drained();
+    junk_idle = 0;
+    for (int port = 150; port <= 152; port++) read_row(port);
+  endtask
+
+  // SNR_THRESHOLD[0] and DS_THRESHOLD[14] written back to back while an update selects its set, at a
+  // sweep of offsets. Each pair turns both over, so the four register mixes give four different sets,
+  // and the set must come from one of the three states that the writes step through.
+
+  task automatic test_threshold_writes();
+    localparam int PORT = 170;
+    localparam int FIRST_OFFSET = 14;
+    localparam int TRIALS = 8;
+    che_plan p;
+    che_transfer list [$];
+    che_transfer t;
+    che_fields_t fields;
+    logic [15:0] ds_state [15];
+    logic [15:0] snr_state [7];
+    logic [15:0] snr_old;
+    logic [15:0] ds_old;
+    logic [127:0] row [4];
+    int seen [4];
+    int state;
+    write_word(ADDRESS_DEFAULT, 32'd125);
+    load_set(125, SET_SMOOTH);
+    write_word(snr_address(0), 32'hffff);
+    enable_stream();
+    foreach (seen[i]) seen[i] = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      snr_old = model.snr_threshold[0];
+      ds_old = model.ds_threshold[14];
+      p = plan(PORT, 12, DATA_FULL);
+      p.init = 1;
+      send(p);
+      wait_finished(p);
+      wait_cycles(FIRST_OFFSET + 2 * trial);
+      list.delete();
+      t = write_of(snr_address(0), {16'h0, ~snr_old});
+      list.push_back(t);
+      t = write_of(ds_address(14), {16'h0, ~ds_old});
+      list.push_back(t);
+      run_transfers(list);
+      wait_credit(PORT);
+
+      // rows of the states before, between and after the writes, and of the mix
+      fields = scaled(model.last_sums[PORT]);
+      for (int k = 0; k < 4; k++) begin
+        ds_state = model.ds_threshold;
+        snr_state = model.snr_threshold;
+        if (k == 0 || k == 3) snr_state[0] = snr_old;
+        if (k <= 1) ds_state[14] = ds_old;
+        fields.set = select_set(fields, ds_state, snr_state);
+        row[k] = pack_row(fields);
+      end
+      for (int k = 0; k < 4; k++)
+        for (int j = 0; j < k; j++)
+          if (row[k][6:0] == row[j][6:0]) fail($sformatf("bench: threshold states %0d and %0d give one set", j, k));
+
+      t = read_of(row_address(PORT, 0));
+      t.expect_error = 0;
+      list.delete();
+      list.push_back(t);
+      run_transfers(list);
+      state = -1;
+      for (int k = 0; k < 4; k++) if (t.rdata === row[k][31:0]) state = k;
+      if (state == 3)
+        fail($sformatf("set %0d of port %0d mixes SNR_THRESHOLD[0] from before the writes with DS_THRESHOLD[14] %s",
+                       t.rdata[6:0], PORT, "from after them"));
+      else if (state < 0)
+        fail($sformatf("row word 0 of port %0d is %h, expected %h, %h or %h", PORT, t.rdata, row[0][31:0], row[1][31:0],
+                       row[2][31:0]));
+      else
+        seen[state]++;
+      model.rows[PORT].settle(row[(state < 0) ? 2 : state]);
+      model.stat_latch_key = -1;
+    end
+    info($sformatf("sets from the thresholds before the writes %0d times, between them %0d, after them %0d", seen[0],
+                   seen[1], seen[2]));
+    read_row(PORT);
+  endtask
+
+  // a threshold write met by a one-cycle compute reset, at a sweep of delays from its address phase,
+  // so that the reset acts in the cycle in which the write is decoded
+  task automatic test_reset_writes();
+    che_transfer t;
+    for (int delay = 0; delay < 10; delay++) begin
+      t = write_of(ds_address(1), 32'h5a00 + delay);
+      t.expect_error = 2;
+      ahb_queue.push_back(t);
+      while (!t.taken) @(negedge clk);
+      wait_cycles(delay);
+      pulse_compute_reset(1);
+      while (!t.complete) @(negedge hclk);
+      wait_cycles(12);
+      check_word(ds_address(1));
+    end
+  endtask
+
+  // thresholds a little beyond their ties for bursts whose sums are known before they are sent, so that a
+  // product of the selection that is off by a small amount changes the set. Whether an error reaches the
+  // compare depends on the operands, so four bursts with other data are tried.
+  task automatic test_near_ties();
+    localparam int PORT = 180;
+    localparam int TRIALS = 4;
+    che_plan p;
+    che_fields_t x;
+    longint a;
+    longint b;
+    longint m;
+    longint threshold;
+    write_word(ADDRESS_DEFAULT, 32'd26);
+    load_set(26, SET_SMOOTH);
+    enable_stream();
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      p = plan(PORT, 12, DATA_CHANNEL);
+      p.amplitude = 400;
+      p.noise = 300;
+      p.init = 1;
+      make_data(p, rng);
+      p.prepared = 1;
+      x = model.predicted_fields(p.data, p.nsc, 26);
+      a = abs_value(x.cr);
+      b = abs_value(x.ci);
+      m = (a > b) ? a + (b >> 1) : b + (a >> 1);
+
+      // two SNR thresholds just fail and four delay-spread thresholds just count; the rest stay at 0
+      for (int j = 0; j < 2; j++) begin
+        threshold = (x.r > 0) ? (x.p * 256) / x.r + 1 + 2 * j : 16'hffff;
+        write_word(snr_address(j), (threshold > 16'hffff) ? 32'hffff : 32'(threshold));
+      end
+      for (int i = 0; i < 4; i++) begin
+        threshold = (x.p > 0) ? (m * 65536) / x.p + 1 + 3 * i : 0;
+        write_word(ds_address(i), (threshold > 16'hffff) ? 32'hffff : 32'(threshold));
+      end
+      send(p);
+      wait_drained();
+      check_word(row_address(PORT, 0));
+    end
+  endtask
+
+  // coefficient transfers with the memories free, back to back and after idle gaps of every length up to
+  // a dozen cycles, so that at the other hclk periods the address phases meet clk at many phases
+  task automatic access_probe();
+    che_transfer list [$];
+    che_transfer t;
+    logic [31:0] data;
+    for (int gap = 0; gap < 12; gap++) begin
+      list.delete();
+      t = read_of(coef_address(4, 127, 0));
+      if (!model.coef[4][127].known()) t.expect_error = 0;
+      list.push_back(t);
+      t = write_of(coef_address(4, 127, 0), rng.word());
+      list.push_back(t);
+      t = write_of(coef_address(4, 127, 1), rng.word());
+      list.push_back(t);
+      run_transfers(list);
+      repeat (gap) @(negedge hclk);
+      read_word(coef_address(4, 127, 0), data);
+      repeat (4) @(negedge hclk);
+    end
+  endtask
+
+  task automatic test_access_times();
+    wait_drained();
+    access_probe();
+  endtask
+
   // tests joined by + run in turn, with a compute reset between them
   task automatic run_test();
     string names [$];
@@ -2533,6 +2778,11 @@ module che_top_tb;
         "snr_select": test_snr_select();
         "nsc_cut": test_nsc_cut();
         "short_average": test_short_average();
+        "reset_pulses": test_reset_pulses();
+        "threshold_writes": test_threshold_writes();
+        "access_times": test_access_times();
+        "reset_writes": test_reset_writes();
+        "near_ties": test_near_ties();
         default: fail($sformatf("no test named %s", names[i]));
       endcase
     end
@@ -2546,13 +2796,15 @@ module che_top_tb;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.0;
     if (!$value$plusargs("hclk_ns=%f", hclk_period)) hclk_period = 2.0;
     if (!$value$plusargs("hclk_phase_ns=%f", hclk_phase)) hclk_phase = 0.3;
-    nominal_clocks = (clk_period > 0.99 && clk_period < 1.01 && hclk_period > 1.98 && hclk_period < 2.02);
     rng = new(seed * 1000 + 17);
     ahb_rng = new(seed * 7919 + 3);
     stream_rng = new(seed * 104729 + 11);
     cycle = 0;
     hcycle = 0;
     hreset_edges = 0;
+    hclk_rise = 0.0;
+    last_end = -1.0;
+    resets_seen = 0;
     failures = 0;
     model_errors_seen = 0;
     idle_left = 0;
@@ -2565,6 +2817,7 @@ module che_top_tb;
     est_port_known = 0;
     est_nsc_known = 0;
     est_data_known = 0;
+    est_data_cleared = 0;
     receiver_open = 0;
     receiver_whole = 0;
     receiver_cut = 0;
