@@ -185,8 +185,8 @@ Reset and enable
 
 ``rst_n`` may be asserted and released asynchronously, but ``clk`` must run while it is low, because it is synchronized on ``clk`` and every flop resets synchronously. ``hresetn`` must be asserted and released synchronously to ``hclk``, as AMBA requires, and ``hclk`` must run while it is low. Each copy is brought up as follows:
 
-#. Start ``clk`` and ``hclk``, assert ``hresetn`` and hold ``rst_n`` low for at least 4 cycles of ``clk``.
-#. Release ``hresetn`` and ``rst_n``. AHB accesses end with ERROR until at most 3 ``clk`` cycles and then 3 ``hclk`` cycles after ``rst_n`` is released.
+#. Start ``clk`` and ``hclk``, assert ``hresetn`` and hold ``rst_n`` low for at least 4 cycles of ``clk``, or 13 if ``est_data`` must read 0 until the first estimate.
+#. Release ``hresetn`` and ``rst_n``. AHB accesses end with ERROR until the port sees the release of ``rst_n``, at the second ``hclk`` edge after the fifth ``clk`` edge that follows the release (Loment-CHE interface, Resets).
 #. Load the coefficient sets, ``WEIGHT``, ``DEFAULT_SET``, ``DS_THRESHOLD`` and ``SNR_THRESHOLD``. A coefficient word is written as two words, half 0 first, and a statistics row as four, because a row reaches its memory only with its last word.
 #. Write 1 to ``CONTROL.enable``.
 #. ``ls_ready`` rises no later than 3 ``clk`` cycles after the ``hclk`` edge at which the OKAY response of that write is sampled. The upstream block then holds one credit for each of the 256 ports.

@@ -156,3 +156,13 @@ One row for each run that decided something. Figures are at the slow corner (SS)
      - 0
      - 117,027 die
      - `r13 top supply straps in groups, and the top's sign-off <r13_top_m9_groups.rst>`_
+   * - r14
+     - both
+     - release runs: tile passes, top fails on levels and record; top sign-off in a clean checkout unfinished
+     - +43.1 tile, +9.5 top
+     - 0
+     - +16.0, +9.9 (FF)
+     - 0
+     - 0
+     - 117,027 die
+     - `r14 bench tests for the surviving mutants, and release 1.2 <r14_release_1_2_tests.rst>`_
