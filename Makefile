@@ -186,6 +186,13 @@ reset-check: $(SIM_DIR)/reset_check.log
 $(SIM_DIR)/reset_check.log: $(TOP_RTL) tb/che_reset_check_tb.f tb/che_reset_check_tb.sv
 	$(call simulate,tb/che_reset_check_tb.f,che_reset_check_tb,$@,)
 
+# The release runs, the tile's first and into the folder that the top's levels check reads,
+# so that the top finds a tile run on the same GDS and counts the tiles' power.
+.PHONY: release-runs
+release-runs:
+	signoff run signoff/che_tile.toml -j $(THREADS) --release --out build/signoff/che_tile
+	signoff run signoff/che_top.toml -j $(THREADS) --release --out build/signoff/che_top_release
+
 # every level from the sources to GDS, judged by the sign-off command and by the own checks;
 # every step runs, and the target fails if any of them failed
 .PHONY: signoff
