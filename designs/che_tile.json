@@ -54,7 +54,7 @@
       "+test=reset_stream+rst_n_release",
       "+test=reset_ahb+hresetn_release",
       "+test=ahb_traffic",
-      "+test=min_bursts+reset_pulses+near_ties+access_times +hclk_phase_ns=0.75",
+      "+test=min_bursts+reset_pulses+near_ties+cancel_ties+access_times +hclk_phase_ns=0.75",
       "+test=full_scale+release_window +hclk_phase_ns=0.45",
       "+test=default_set+threshold_writes+reset_writes+access_times +hclk_phase_ns=1.15",
       "+test=errors+error_pairs+ready_enable+nsc_cut+status_clear",

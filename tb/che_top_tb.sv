@@ -2716,6 +2716,40 @@ module che_top_tb;
     end
   endtask
 
+  // ties of +0.5 from two taps that cancel (+1 and -1 in 1/1024 on taps 0 and 4 of every variant), with
+  // samples near multiples of 1024, so that the sign of the integer part needs a carry across its low bits
+  task automatic test_cancel_ties();
+    localparam int PORT = 190;
+    localparam int SET = 27;
+    che_plan p;
+    int x [12];
+    int offset;
+    logic [511:0] beat [48];
+    write_word(ADDRESS_DEFAULT, 32'(SET));
+    for (int v = 0; v < VARIANTS; v++) load_word(v, SET, 64'h0fff_0000_0000_0001);
+    enable_stream();
+    foreach (beat[b]) beat[b] = '0;
+    for (int sweep = 0; sweep < 4; sweep++) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        for (int half = 0; half < 2; half++) begin
+          for (int k = 4; k < 8; k++) begin
+            offset = rng.range(0, 63);
+            x[k] = 1024 * rng.range(-31, 30) + ((offset == 0) ? -1 : offset);
+            x[k - 4] = x[k] + 512;
+          end
+          for (int k = 8; k < 12; k++) x[k] = rng.range(-32768, 32767);
+          for (int k = 0; k < 12; k++) beat[12 * sweep + k][32 * lane + 16 * half +: 16] = 16'(x[k]);
+        end
+      end
+    end
+    p = plan(PORT, 12);
+    p.init = 1;
+    foreach (beat[b]) p.data.push_back(beat[b]);
+    p.prepared = 1;
+    send(p);
+    wait_drained();
+  endtask
+
   // coefficient transfers with the memories free, back to back and after idle gaps of every length up to
   // a dozen cycles, so that at the other hclk periods the address phases meet clk at many phases
   task automatic access_probe();
@@ -2783,6 +2817,7 @@ module che_top_tb;
         "access_times": test_access_times();
         "reset_writes": test_reset_writes();
         "near_ties": test_near_ties();
+        "cancel_ties": test_cancel_ties();
         default: fail($sformatf("no test named %s", names[i]));
       endcase
     end
