@@ -170,7 +170,7 @@ Otherwise the burst is rejected (see Protocol errors). A beat with ``ls_valid`` 
 Estimates
 ~~~~~~~~~
 
-Every accepted beat produces one estimate beat. The latency is counted from the input port register to the output port register. A beat on ``ls_*`` at rising edge ``t`` is captured by the input port register at that edge, and its estimate is captured by the output port register at edge ``t + 16`` and so stands on ``est_*`` from that edge until edge ``t + 17``, for every tap count and with no stall. The latency is therefore 16 cycles. ``est_valid`` is high exactly in the cycles that follow such edges. ``est_sop`` is high with the estimate of beat 0, and ``est_port`` and ``est_nsc`` hold the burst's port and ``ls_nsc`` on every estimate beat, so that the receiver can place estimate beat ``b`` at sweep ``b / est_nsc`` and subcarrier ``b mod est_nsc`` from the first beat. On cycles with ``est_valid`` low, ``est_sop`` is low and ``est_port``, ``est_nsc`` and ``est_data`` keep the values of the last estimate beat. After a compute reset ``est_port`` and ``est_nsc`` are 0 until the first estimate. If ``rst_n`` was held low for at least 13 cycles, ``est_data`` is 0 from the second cycle after its release until the first estimate, so no estimate from before the reset is seen again. After a shorter reset ``est_data`` is undefined until the first estimate.
+Every accepted beat produces one estimate beat. The latency is counted from the input port register to the output port register. A beat on ``ls_*`` at rising edge ``t`` is captured by the input port register at that edge, and its estimate is captured by the output port register at edge ``t + 16`` and so stands on ``est_*`` from that edge until edge ``t + 17``, for every tap count and with no stall. The latency is therefore 16 cycles. ``est_valid`` is high exactly in the cycles that follow such edges. ``est_sop`` is high with the estimate of beat 0, and ``est_port`` and ``est_nsc`` hold the burst's port and ``ls_nsc`` on every estimate beat, so that the receiver can place estimate beat ``b`` at sweep ``b / est_nsc`` and subcarrier ``b mod est_nsc`` from the first beat. On cycles with ``est_valid`` low, ``est_sop`` is low and ``est_port``, ``est_nsc`` and ``est_data`` keep the values of the last estimate beat, except around a compute reset. After a compute reset ``est_port`` and ``est_nsc`` are 0 until the first estimate. ``est_data`` is undefined from the first rising edge at which ``rst_n`` is low until the first estimate after the release. If ``rst_n`` was held low for at least 13 cycles, ``est_data`` is 0 from the second cycle after its release until the first estimate, so no estimate from before the reset is seen again. A shorter reset does not flush the filter and rounding stages, which load at every edge of a reset, so ``est_data`` can then show what they held before it.
 
 A burst whose estimates number fewer than ``4 * est_nsc`` before the next ``est_sop`` was cut (see Protocol errors and Resets), and the receiver must discard it. The estimates of a burst cut by a compute reset simply stop, so a receiver that is reset with the block discards the partial burst it holds. Because every lane carries the same beat, a sustained stream gives 16 estimates a cycle.
 
