@@ -88,7 +88,7 @@ Percent of all mutants and of those in control logic, as the check prints them, 
 
 Survivors after this run, each with the reason a short test does not reach it:
 
-- Clock-gate enables stuck on (top 104 and seed 3 90 at ``che_fir.sv:123``, seed 3 100 at ``che_fir.sv:44``, seed 2 13 at a gate's test pin; tile 100 at ``che_round_sat.sv:24``, seed 3 102 at ``che_tile.sv:99``). Every consumer of such a stage is clocked only at the edge after the stage loaded a valid beat, and a reset clocks every stage, so the extra loads are never read. A scratch copy with 104 in all tiles gave port traces equal to the RTL's, cycle for cycle, over every run.
+- Clock-gate enables stuck on (top 104 and seed 3 90 at ``che_fir.sv:123``, seed 3 100 at ``che_fir.sv:44``, seed 2 13 at a gate's test pin; tile 100 at ``che_round_sat.sv:24``, seed 3 102 at ``che_tile.sv:99``). Every consumer of such a stage is clocked only at the edge after the stage loaded a valid beat, and a reset clocks every stage, so the extra loads are never read. A scratch copy with 104 in all tiles gave port traces equal to the RTL's, cycle for cycle, over every run. (Added after r15: this reason is wrong. Traces at every port in r15 show the extra loads reaching ``est_data`` inside a later compute reset, in cycles that the interface document leaves undefined; see the r15 record.)
 - The delay line's position gates (tile 92 at ``che_delay_line.sv:40``, seed 3 94 and 105 at ``:50``). These change only estimates whose windows reach beyond a gap cut, which the interface document leaves undefined because the receiver discards a cut burst.
 - Registers that a reset no longer clocks but that are always loaded again before use (top seed 2 98, tile seed 2 102).
 - The sequencer's pipeline gate always on (top seed 2 100): only empty stages reload, and their values are taken with a valid flag.

@@ -166,3 +166,13 @@ One row for each run that decided something. Figures are at the slow corner (SS)
      - 0
      - 117,027 die
      - `r14 bench tests for the surviving mutants, and release 1.2 <r14_release_1_2_tests.rst>`_
+   * - r15
+     - both
+     - release 1.2 cut: ``make signoff`` in a clean checkout and both release runs pass
+     - +43.1 tile, +9.5 top
+     - 0
+     - +16.0, +9.9 (FF)
+     - 0
+     - 0
+     - 117,027 die
+     - `r15 release 1.2: a test for the rounding tie, the survivors traced, both levels judged again <r15_release_1_2.rst>`_
