@@ -3,6 +3,8 @@ Loment-CHE release 1.1
 
 Release 1.1 hands ``che_top`` to chip integration with both levels signed off: sixteen hardened ``che_tile`` and four SRAMs in ASAP7, 640.224 x 182.79 um, at 1.0 GHz for ``clk`` and 500 MHz for ``hclk``, built from the frozen RTL. ``make handoff`` writes the views from a clean checkout, and the integration notes describe them. Release 1.0 is superseded.
 
+Release 1.1 is superseded by release 1.2 (Loment-CHE release 1.2), which hands over the same layouts with more tests.
+
 What changed since 1.0
 ----------------------
 
