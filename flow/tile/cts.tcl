@@ -19,10 +19,19 @@ source flow/common/rc.tcl
 set_dont_use $dont_use_layout
 set_routing_layers -signal $min_layer-$max_layer
 
+# clock gates on the fastest threshold, since they stand in every register's clock path
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(ICG\w+)_ASAP7_75t_(L|R)$} $name -> size]} {
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+  }
+}
+
 # clock tree from the pin on the west edge
 clock_tree_synthesis -no_gate_clones \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 detailed_placement
 
 # port budgets follow the tree, so the constraints are read again once it stands
