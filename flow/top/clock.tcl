@@ -21,9 +21,9 @@ set_routing_layers -signal $min_layer-$max_layer -clock M6-$max_layer
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
-set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 # tile array and the channel between its rows, from the placed tiles
 set tiles {}
@@ -66,6 +66,13 @@ foreach iterm [$clock_net getITerms] {
 }
 foreach iterm $srams {
   $iterm disconnect
+}
+
+# clock gates on the fastest threshold, since they stand in every gated register's clock path
+foreach inst [$block getInsts] {
+  if {[regexp {^(ICG\w+)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> size]} {
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+  }
 }
 
 # A clock gate whose registers lie in more than one of the strips, the row channel and the
@@ -146,17 +153,18 @@ proc add_buffer {master name x y input {keep 1}} {
 }
 
 # A balanced binary tree over the leaf columns in the row channel, each node midway between
-# its children. The nodes that span register_span columns also feed a tap, under which the
-# tree builder serves the registers of those columns.
+# its children. Beside each node that spans register_span columns stands a tap, driven from
+# the node's parent, under which the tree builder serves the registers of those columns. The
+# registers' own tree is the deeper, so their tap starts a level nearer the trunk.
 set register_span [expr {max(1, [llength $columns] / 2)}]
 set register_taps {}
 set tile_branches {}
-proc build_tree {columns name net} {
+proc build_tree {columns name net {parent ""}} {
   upvar #0 leaves leaves sinks sinks register_span span channel_middle y register_taps taps tile_branches branches
   upvar #0 trunk_master trunk_master leaf_master leaf_master
   set middle [expr {([lindex $columns 0] + [lindex $columns end]) / 2}]
   if {[llength $columns] == $span} {
-    set tap [add_buffer $trunk_master clk_registers$name $middle $y $net 0]
+    set tap [add_buffer $trunk_master clk_registers$name $middle $y [expr {$parent eq "" ? $net : $parent}] 0]
     lappend taps clk_registers$name
     foreach column $columns {
       if {![dict exists $sinks $column]} continue
@@ -165,8 +173,7 @@ proc build_tree {columns name net} {
         $iterm connect $tap
       }
     }
-    set net [add_buffer $trunk_master clk_tiles$name $middle $y $net]
-    lappend branches clk_tiles$name
+    lappend branches clk_node${name}0 clk_node${name}1
   }
   if {[llength $columns] == 1} {
     set index 0
@@ -180,7 +187,7 @@ proc build_tree {columns name net} {
   set half [expr {[llength $columns] / 2}]
   foreach side {0 1} part [list [lrange $columns 0 $half-1] [lrange $columns $half end]] {
     set x [expr {([lindex $part 0] + [lindex $part end]) / 2}]
-    build_tree $part $name$side [add_buffer $trunk_master clk_node$name$side $x $y $net]
+    build_tree $part $name$side [add_buffer $trunk_master clk_node$name$side $x $y $net] $net
   }
 }
 
@@ -212,8 +219,9 @@ foreach name $hand_nets {
 
 # Registers and clock gates: the tree builder, under each register tap, and the hclk tree.
 # Unbounded, the builder spent skew on inner paths even against these slow clocks and left
-# the west half's port registers 63 ps before the mean at SS; 30 ps bounds it.
-clock_tree_synthesis -buf_list $tree_buffers -max_skew 30
+# the west half's port registers 63 ps before the mean at SS; 30 ps bounds it. Leaves of up
+# to 64 registers take a level out of the tree.
+clock_tree_synthesis -buf_list $tree_buffers -max_skew 30 -sink_clustering_size 64 -sink_clustering_max_diameter 60
 set_propagated_clock [all_clocks]
 
 # Each sram gets a leaf of its own, hung two levels above the nearest leaf of the clk register
@@ -318,7 +326,8 @@ proc register_pins {clock} {
   return $pins
 }
 set tile_clock_pins [get_pins [lmap iterm $tile_pins { string map {\\ {}} "[[$iterm getInst] getName]/$clock_pin" }]]
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# the smallest buffer is the step, so that the two sides end within 5 ps of each other
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set slew [expr {[tcl::mathop::+ {*}[lmap pin $tile_clock_pins { get_property $pin slew_max_rise }]] / [llength $tile_clock_pins]}]
@@ -327,7 +336,7 @@ for {set round 0} {$round < 8} {incr round} {
   set balance [format "tile pins lead the registers by %.1f ps, the tile's own tree takes %.1f ps" $lead $internal]
   puts $balance
   set error [expr {$lead - $internal}]
-  if {abs($error) < 15 || ($round > 0 && $error * $last_error < 0)} break
+  if {abs($error) < 5 || ($round > 0 && $error * $last_error < 0)} break
   set last_error $error
   set behind [expr {$lead > $internal ? $tile_branches : $register_taps}]
   foreach name $behind {
