@@ -48,3 +48,34 @@ set dont_use_synthesis [concat $dont_use_layout SDF*]
 
 # scan twins of the plain flops
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+
+# Hold padding uses the delay cells on the fastest threshold alone. Their delay grows least from
+# the fast corner to the slow one, so a hold fix at FF costs the least setup at SS.
+set hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+
+# The largest cell goes in first, which keeps the count of cells down, but not on the paths from
+# input ports: there its coarse step would cost setup, so those get the finer cells only.
+proc repair_hold {args} {
+  set inputs {}
+  foreach port [get_ports -quiet * -filter "direction == input"] {
+    if {[get_property $port is_clock] || [string match scan_* [get_name $port]]} continue
+    set net [[sta::sta_to_db_port $port] getNet]
+    if {$net eq "NULL"} continue
+    lappend inputs [$net getName]
+    foreach iterm [$net getITerms] {
+      set output [[$iterm getInst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend inputs [[$output getNet] getName]
+      }
+    }
+  }
+  set_dont_use [concat $::dont_use_layout BUF*]
+  unset_dont_use [lindex $::hold_cells end]
+  set_dont_touch [get_nets $inputs]
+  repair_timing -hold {*}$args
+  unset_dont_touch [get_nets $inputs]
+  unset_dont_use $::hold_cells
+  repair_timing -hold {*}$args
+  unset_dont_use [get_lib_cells BUF*]
+  set_dont_use $::dont_use_layout
+}

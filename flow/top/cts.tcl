@@ -29,7 +29,7 @@ repair_timing -setup -setup_margin 10
 # scan_en is freed for hold repair, so that the shift paths between neighbouring flops get buffers too.
 # It stays held for setup, because scan_en has no budget at the functional period.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

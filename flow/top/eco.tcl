@@ -39,7 +39,7 @@ if {$missed} {
     dict set places [$inst getName] [$inst getLocation]
   }
   global_route -start_incremental
-  repair_timing -hold -hold_margin $margin
+  repair_hold -hold_margin $margin
   detailed_placement
 
   # the wires of every net at a new or moved cell are routed again

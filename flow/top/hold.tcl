@@ -35,7 +35,7 @@ if {$mode eq "func"} {
 }
 # The routed tree comes out up to some tens of ps from these estimates. The margin takes most
 # of that, and the routed stage mends the few ends left on extracted wires.
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 
