@@ -195,12 +195,14 @@ release-runs:
 
 # every level from the sources to GDS, judged by the sign-off command and by the own checks;
 # every step runs, and the target fails if any of them failed
+# (SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv)
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) gds-tile views-tile || status=1; \
-	signoff run signoff/che_tile.toml -j $(THREADS) --out build/signoff/che_tile || status=1; \
+	signoff run signoff/che_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/che_tile || status=1; \
 	$(MAKE) gds-top timing-final-top image-routed-top || status=1; \
 	$(MAKE) -k checks-routed own-checks-tile own-checks-top || status=1; \
-	signoff run signoff/che_top.toml -j $(THREADS) --out build/signoff/che_top || status=1; \
+	signoff run signoff/che_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/che_top || status=1; \
 	exit $$status
