@@ -27,8 +27,12 @@ read_spef $build/5_route.spef
 # scan_en is freed, as in the earlier hold passes, for the shift paths.
 unset_case_analysis [get_ports scan_en]
 set margin 10
-set missed [expr {[sta::worst_slack -min] < $margin}]
-puts [format "hold on the routed wires: worst %.1f total %.1f" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+set ends [lmap path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
+  get_full_name [get_property $path_end endpoint]
+}]
+set missed [llength $ends]
+puts [format "hold on the routed wires: worst %.1f total %.1f, %d ends under %d ps" \
+  [sta::worst_slack -min] [sta::total_negative_slack -min] $missed $margin]
 
 set block [ord::get_db_block]
 if {$missed} {
@@ -38,8 +42,18 @@ if {$missed} {
   foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
   }
+  # The repair command pads far more ends than miss here, against crosstalk that no limit
+  # asks for, so each end gets the smallest delay cell in front of it until it meets the margin.
   global_route -start_incremental
-  repair_hold -hold_margin $margin
+  set added 0
+  foreach end $ends {
+    for {set step 0} {$step < 8 && [get_property [get_pins $end] slack_min] < $margin} {incr step} {
+      insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [get_pins $end] \
+        -buffer_name hold_routed -net_name hold_routed_net
+      incr added
+    }
+  }
+  puts "delay cells added: $added"
   detailed_placement
 
   # the wires of every net at a new or moved cell are routed again
