@@ -4,34 +4,34 @@ che_tile,bench_estimates_per_kcycle,16000
 che_tile,bench_latency_cycles,16
 che_tile,bench_steady_end_ns,9813
 che_tile,bench_steady_start_ns,1334
-che_tile,cell_area_um2,2418.88
+che_tile,cell_area_um2,2395.99
 che_tile,core_area_um2,3789.63
 che_tile,die_area_um2,3923.77
 che_tile,excepted_endpoints,0
 che_tile,exceptions,2
-che_tile,hold_slack_ns,0.015991
+che_tile,hold_slack_ns,0.013472
 che_tile,period_ns,1
-che_tile,power_mw,8.14815
-che_tile,setup_slack_ns,0.043101
+che_tile,power_mw,8.08678
+che_tile,setup_slack_ns,0.050945
 che_tile,synth_cells,13596
 che_tile,timed_endpoints,12516
-che_tile,wire_length_um,47414.2
+che_tile,wire_length_um,47162.7
 che_top,bench_credit_cycles,39
 che_top,bench_estimates_per_kcycle,16000
 che_top,bench_latency_cycles,16
 che_top,bench_steady_end_ns,9813
 che_top,bench_steady_start_ns,1334
-che_top,cell_area_um2,5525.65
+che_top,cell_area_um2,5179.12
 che_top,core_area_um2,117027
 che_top,die_area_um2,117027
 che_top,excepted_endpoints,472
 che_top,exceptions,17
-che_top,hold_slack_ns,0.009924
+che_top,hold_slack_ns,0.00948
 che_top,max_delays_ns,1
 che_top,multicycles,19
 che_top,period_ns,1
-che_top,power_mw,173.582
-che_top,setup_slack_ns,0.009543
-che_top,synth_cells,19006
-che_top,timed_endpoints,28790
-che_top,wire_length_um,476986
+che_top,power_mw,172.274
+che_top,setup_slack_ns,0.037989
+che_top,synth_cells,18986
+che_top,timed_endpoints,28800
+che_top,wire_length_um,491005
