@@ -325,3 +325,35 @@ Clock
 -----
 
 ``clk`` enters at the middle of the east edge, in line with the channel between the tile rows. It crosses the end column over the SRAMs, whose obstructions end at M4, and the trunk runs west along that channel. Each tile's clock pin is reached through the vertical channel beside it. ``hclk`` has a local tree at the east end.
+
+The clock network is placed by script, and the tree builder fills in only below its taps:
+
+- The trunk has four repeaters, at most 170 um apart, from the pin to the middle of the tile columns.
+- A balanced binary tree of nodes in the row channel, each midway between its children, ends in a leaf buffer at the mouth of each column's vertical channel. An unbuffered M7 wire runs from it to each of the two tiles' clock pins.
+- Two register taps, each beside the node that spans half the columns and driven from the trunk's end, feed the tree builder's trees for the top's registers and clock gates of those columns. The registers' tree is the deeper of the two sides, so its tap starts a level nearer the trunk than the tiles' nodes.
+- Each SRAM hangs on the register tree two levels above its nearest ungated leaf, so that it is clocked ahead of the registers.
+- The trunk and the channel tree route on M6 and M7 with double spacing.
+
+The tiles' registers must be clocked with the top's, so the tile pins must lead the top's registers by the tile's own insertion, which its timing view gives. Whichever side is early gets a ``BUFx2`` delay cell where the two sides part, until they agree within 5 ps or the sign of the error changes. Every clock buffer of both levels is SLVT, and the clock gates are moved to SLVT before the tree is built, though the tree builder sizes most of the top's back to LVT or RVT. This shortened the tile's own tree from 115 to 149 ps to 96 to 127 ps at SS. Hold padding uses the SLVT delay cells, whose delay grows least from FF to SS (run r16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock arrival, routed (run r17)
+     - SS, mean
+     - SS, range
+     - FF, mean
+   * - tile clock pins
+     - 308.6 ps
+     - 302.9 to 313.1 ps
+     - 222.9 ps
+   * - tile registers, through their own tree
+     - 422.7 ps
+     - 411.9 to 433.4 ps
+     - 298.0 ps
+   * - top registers
+     - 417.2 ps
+     - 398.0 to 436.9 ps
+     - 295.4 ps
+
+The tile registers' figures come from flat timing with both levels' netlists and parasitics. The tiles' registers lag the top's by 5.5 ps at SS, the balance loop's last step.

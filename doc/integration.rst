@@ -117,20 +117,20 @@ Clocks
    * - ``clk``
      - 1.0 ns
      - 10 ns
-     - 496.2 to 527.1 ps (516.8 ps)
-     - 321.8 to 348.9 ps (337.7 ps)
+     - 398.0 to 436.9 ps (417.2 ps)
+     - 280.8 to 308.9 ps (295.4 ps)
    * - ``hclk``
      - 2.0 ns
      - 10 ns
-     - 119.5 to 121.9 ps (120.8 ps)
-     - 68.1 to 71.2 ps (69.5 ps)
+     - 94.7 to 97.3 ps (96.1 ps)
+     - 57.7 to 59.8 ps (58.8 ps)
 
-The tiles' clock pins are reached 381.3 to 393.5 ps at SS and 253.4 to 262.8 ps at FF after the ``clk`` pin. The figures are taken on the routed layout with its extracted wires, in run r13.
+The tiles' clock pins are reached 302.9 to 313.1 ps at SS and 218.5 to 226.4 ps at FF after the ``clk`` pin, and the tiles' registers through their own trees 411.9 to 433.4 ps (mean 422.7 ps) at SS. The figures are taken on the routed layout with its extracted wires, in run r17.
 
 Port budgets
 ------------
 
-The block's SDC gives each port a budget outside the block. Every budget counts from the mean clock arrival at the block's registers, not from the clock pin. The registers at the ports stand within 10 um of their pins and are clocked within 9.0 ps at SS and 11.2 ps at FF of that mean, which the sign-off clock check holds to 5% of the period. An input budget of 650 ps therefore means that the data must be at the pin no later than 650 ps after the clock edge has reached the block's mean register, and an output budget of 450 ps leaves 450 ps from the pin to the SoC's capturing register, counted back from the next such edge. The budgets hold when the SoC clocks the neighbouring registers at the block's mean arrival, which a tree that balances each ``clk`` pin with its insertion delay does. The budgets assume a driver of ``BUFx4`` strength and 10 fF of load at every port.
+The block's SDC gives each port a budget outside the block. Every budget counts from the mean clock arrival at the block's registers, not from the clock pin. The registers at the ports stand within 10 um of their pins and are clocked within 11.2 ps at SS and 14.1 ps at FF of that mean (run r17), which the sign-off clock check holds to 5% of the period. An input budget of 650 ps therefore means that the data must be at the pin no later than 650 ps after the clock edge has reached the block's mean register, and an output budget of 450 ps leaves 450 ps from the pin to the SoC's capturing register, counted back from the next such edge. The budgets hold when the SoC clocks the neighbouring registers at the block's mean arrival, which a tree that balances each ``clk`` pin with its insertion delay does. The budgets assume a driver of ``BUFx4`` strength and 10 fF of load at every port.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +178,7 @@ The block's SDC gives each port a budget outside the block. Every budget counts 
 
 In func mode ``scan_in`` is held at 0 and the scan outputs are 0. The outputs get a token budget of 100 ps only to keep their paths constrained, and those of the tiles' chains, 0 to 63, have ten cycles, since the tiles' models cannot carry the constant from ``scan_en``.
 
-Seen through a timing model, the same ports are timed from the clock pin, and the insertion delay makes the setup of an input negative. ``ls_data[112]`` has a setup and hold of -246.0 and 404.9 ps at SS and -182.8 and 290.4 ps at FF, and ``est_data[0]`` a clock-to-output of 787.2 and 677.5 ps at SS and 469.2 and 404.8 ps at FF (run r13).
+Seen through a timing model, the same ports are timed from the clock pin, and the insertion delay makes the setup of an input negative. ``ls_data[112]`` has a setup and hold of -147.2 and 304.3 ps at SS and -132.5 and 239.7 ps at FF, and ``est_data[0]`` a clock-to-output of 610.9 and 517.8 ps at SS and 391.8 and 335.2 ps at FF (run r17).
 
 Reset and enable
 ----------------

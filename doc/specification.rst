@@ -208,6 +208,8 @@ Every flip-flop is reset synchronously or not at all, because ASAP7 scan flops h
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1. Every flop is a scan flop, each chain stays in one clock domain and holds at most 1,000 flops, and the tile has four chains. Clock gates are ICG cells with their test enable on ``scan_en``, one for each pipeline stage group. A group's enable is the valid of the stage that feeds it, or the domain's reset, so that reset reaches gated flops. The input port register is not gated, because the 650 ps input budget leaves no room for the gate's enable setup. Scan outputs are gated by ``scan_en``.
 
+``clk`` is balanced across both levels: a placed trunk and channel tree reach the tiles' clock pins and two register taps, the tile's own tree and the tree builder's register trees do the rest, and the tile pins lead the top's registers by the tile's own insertion. Every clock buffer is SLVT. The insertion at the top's registers is 417 ps at SS, and its 5% OCV on both sides of a port path is paid for in hold padding on the stream inputs. The floorplan document (Clock) gives the structure and its figures.
+
 Timing budgets
 --------------
 
