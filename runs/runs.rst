@@ -176,3 +176,23 @@ One row for each run that decided something. Figures are at the slow corner (SS)
      - 0
      - 117,027 die
      - `r15 release 1.2: a test for the rounding tie, the survivors traced, both levels judged again <r15_release_1_2.rst>`_
+   * - r16
+     - both
+     - trials routed in scratch checkouts, judged by the flow's own extracted timing
+     - +36.5 top (chosen flow)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 117,027 die
+     - `r16 top clock insertion and hold padding <r16_top_clock_and_hold.rst>`_
+   * - r17
+     - both
+     - release 1.3: ``make signoff`` in a clean checkout with the record, and both release runs
+     - +50.9 tile, +38.0 top
+     - 0
+     - +13.5, +9.5 (FF)
+     - 0
+     - 0
+     - 117,027 die
+     - `r17 release 1.3: the top's clock and hold padding, signed off <r17_release_1_3.rst>`_
