@@ -97,7 +97,7 @@ Each model holds none of the path exceptions of the block's SDC that name a poin
 
 Against the routed layout, timed under the same SDC on its netlist and SPEF, the models give the setup and hold of the ``ls_`` inputs and the clock-to-output of the ``est_`` outputs within 0.9 ps at SS and 0.6 ps at FF (1.4 ps in shift mode, run r13). An SoC that times the block flat in OpenSTA in shift mode finds no path at the ``est_port`` and ``est_data`` outputs, because OpenSTA clocks no register behind a clock gate whose test enable is held at 1. The models keep those arcs.
 
-Every arc or check of a model whose path starts or ends at an SRAM is an estimate, because the SRAMs have a typical view only, which is used at every corner with a 10% derate. The top's models and constraints see the tiles through the tiles' timing models, so every path into or out of a tile rests on an abstract as well. Flat timing with the tile netlists and both levels' parasitics, each wire across a tile's edge whole, agrees with it (setup +9.5 ps by sign-off through the models and +9.3 ps flat at SS in run r13).
+Every arc or check of a model whose path starts or ends at an SRAM is an estimate, because the SRAMs have a typical view only, which is used at every corner with a 10% derate. The top's models and constraints see the tiles through the tiles' timing models, so every path into or out of a tile rests on an abstract as well. Flat timing with the tile netlists and both levels' parasitics, each wire across a tile's edge whole, agrees with it (setup +38.0 ps by sign-off through the models and +39.7 ps flat at SS in run r17).
 
 The constraints name the register whose clock arrival lies nearest the mean, and the timer picks it at each corner, so each corner has its own file.
 

@@ -3,6 +3,8 @@ Loment-CHE release 1.2
 
 Release 1.2 is cut on commit 3ade1a5 (run r15). It hands over the same ``che_top`` as release 1.1: sixteen hardened ``che_tile`` and four SRAMs in ASAP7, 640.224 x 182.79 um, at 1.0 GHz for ``clk`` and 500 MHz for ``hclk``, built from the frozen RTL. The RTL, the constraints and the layout scripts have not changed, and a clean checkout rebuilds the layouts of release 1.1: every figure that the sign-off command records is equal to release 1.1's. Release 1.1 is superseded.
 
+Release 1.2 is superseded by release 1.3 (Loment-CHE release 1.3), which changes the layouts' clock network and hold padding.
+
 What changed since 1.1
 ----------------------
 
