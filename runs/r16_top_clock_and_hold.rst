@@ -124,7 +124,7 @@ Diagnosis
 
 - The delay cells on SLVT change their delay less from FF to SS than the RVT buffers (ratio 1.7 in place of 1.8 to 2.1 in the libraries), so an input padded for FF costs less setup at SS.
 - The register trees were the deeper side once the tile tree and the trunk were on SLVT: the balance loop put a delay cell into the tiles' branches in every trial. Driving each register tap from the node's parent takes one node out of the registers' path.
-- The routed hold ECO had called the repair command, which padded 35 ends that missed the 10 ps margin with 1,037 buffers (``RSZ-0046``, ``RSZ-0032``), and reported 196 more ends padded against crosstalk that no limit asks for (``RSZ-9495``). In r15's build it had added 2,641 buffers for 332 ends. Half of the top's hold buffers had come from that stage.
+- The routed hold ECO had called the repair command, which padded 35 ends that missed the 10 ps margin with 1,037 buffers, and its log reported 196 more ends padded against crosstalk that no limit asks for. In r15's build it had added 2,641 buffers for 332 ends. Half of the top's hold buffers had come from that stage.
 - The largest delay cell in first keeps the count down, but on an input path its 30 ps step at FF overshoots and costs setup at SS, so the input paths get the finer cells.
 
 On the chosen flow the same input path reads:
