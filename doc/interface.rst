@@ -170,7 +170,7 @@ Otherwise the burst is rejected (see Protocol errors). A beat with ``ls_valid`` 
 Estimates
 ~~~~~~~~~
 
-Every accepted beat produces one estimate beat. The latency is counted from the input port register to the output port register. A beat on ``ls_*`` at rising edge ``t`` is captured by the input port register at that edge, and its estimate is captured by the output port register at edge ``t + 16`` and so stands on ``est_*`` from that edge until edge ``t + 17``, for every tap count and with no stall. The latency is therefore 16 cycles. ``est_valid`` is high exactly in the cycles that follow such edges. ``est_sop`` is high with the estimate of beat 0, and ``est_port`` and ``est_nsc`` hold the burst's port and ``ls_nsc`` on every estimate beat, so that the receiver can place estimate beat ``b`` at sweep ``b / est_nsc`` and subcarrier ``b mod est_nsc`` from the first beat. On cycles with ``est_valid`` low, ``est_sop`` is low and ``est_port``, ``est_nsc`` and ``est_data`` keep the values of the last estimate beat, except around a compute reset. After a compute reset ``est_port`` and ``est_nsc`` are 0 until the first estimate. ``est_data`` is undefined from the first rising edge at which ``rst_n`` is low until the first estimate after the release. If ``rst_n`` was held low for at least 13 cycles, ``est_data`` is 0 from the second cycle after its release until the first estimate, so no estimate from before the reset is seen again. A shorter reset does not flush the filter and rounding stages, which load at every edge of a reset, so ``est_data`` can then show what they held before it.
+Every accepted beat produces one estimate beat. The latency is counted from the input port register to the output port register. A beat on ``ls_*`` at rising edge ``t`` is captured by the input port register at that edge, and its estimate is captured by the output port register at edge ``t + 16`` and so stands on ``est_*`` from that edge until edge ``t + 17``, for every tap count and with no stall. The latency is therefore 16 cycles. ``est_valid`` is high exactly in the cycles that follow such edges. ``est_sop`` is high with the estimate of beat 0, and ``est_port`` and ``est_nsc`` hold the burst's port and ``ls_nsc`` on every estimate beat, so that the receiver can place estimate beat ``b`` at sweep ``b / est_nsc`` and subcarrier ``b mod est_nsc`` from the first beat. On cycles with ``est_valid`` low, ``est_sop`` is low and ``est_port``, ``est_nsc`` and ``est_data`` keep the values of the last estimate beat, except around a compute reset. After a compute reset ``est_port``, ``est_nsc`` and ``est_data`` are 0 until the first estimate, from the edge that Resets gives.
 
 A burst whose estimates number fewer than ``4 * est_nsc`` before the next ``est_sop`` was cut (see Protocol errors and Resets), and the receiver must discard it. The estimates of a burst cut by a compute reset simply stop, so a receiver that is reset with the block discards the partial burst it holds. Because every lane carries the same beat, a sustained stream gives 16 estimates a cycle.
 
@@ -285,6 +285,33 @@ Resets
 * AHB accesses to the block end with an ERROR response, until the AHB port has seen the release as given below.
 
 The AHB port sees the release of ``rst_n`` through the compute domain. Let ``clk`` edge ``r`` be the first rising edge after ``rst_n`` is released at the pin. The port sees the release at the second rising ``hclk`` edge after ``clk`` edge ``r + 4``. A transfer whose address phase is sampled at that ``hclk`` edge or later is served as usual. One whose address phase is sampled after the release but before that edge still ends with ERROR, even when its data phase lasts beyond the edge. As for clearing ``STATUS`` (see Protocol errors), this assumes that no ``clk`` edge coincides with an ``hclk`` edge.
+
+Estimate outputs in a compute reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``clk`` edge ``E1`` be the first rising edge that samples ``rst_n`` low. At edge ``E3``, two cycles later, ``est_valid`` and ``est_sop`` fall, and ``est_data``, ``est_port`` and ``est_nsc`` become 0. They stay 0 while the domain is in reset and after the release, until edge ``t + 16`` of the first beat accepted after it, where the first new estimate stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - ``est_valid``, ``est_sop``
+     - ``est_data``, ``est_port``, ``est_nsc``
+   * - ``E1`` and ``E2``
+     - as without the reset
+     - as without the reset: the estimates in flight at these edges still leave, and on other cycles the outputs keep their last values
+   * - ``E3`` until the first new estimate
+     - 0
+     - 0
+
+This holds for every reset that meets the minimum below, whatever its length, and at power-up from any state of the registers. It holds whether or not a burst was in flight. Estimates in flight at ``E3`` and later are abandoned (see above).
+
+``rst_n`` is synchronized by two flip-flops, of which the first has no asynchronous clear. A low that covers a single rising edge can therefore be missed when its fall or rise meets that edge's setup or hold window, and the block is then not reset at all. The minimum reset is:
+
+* ``rst_n`` low across at least two rising ``clk`` edges, or
+* ``rst_n`` driven synchronously to ``clk`` (changing after a rising edge, with the setup and hold of the ``rst_n`` port met), in which case one edge is enough.
+
+For a synchronous reset ``E1`` is exact. For an asynchronous fall of ``rst_n``, ``E1`` is the first edge at least the port's setup time after the fall, and can be one edge later when the fall meets that edge's window, so the clearing edge is exact to within one edge.
 
 The memories keep their contents, so the coefficient sets survive a compute reset. The registers do not, and ``CONTROL.enable`` returns to 0, so software must load the registers again and set ``enable`` before the stream resumes. ``ls_ready`` rises once the tiles and the sequencer have left reset and ``enable`` is 1. ``ls_ready`` rises no later than 3 ``clk`` cycles after the ``hclk`` edge at which the OKAY response of the write that sets ``enable`` is sampled. A beat with ``ls_sop`` in the first cycle that ``ls_ready`` is high is accepted.
 

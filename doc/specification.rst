@@ -292,3 +292,46 @@ Floorplan and power
 The tiles stand in two rows of eight, all in R0, with channels just under 10 um, under a die of about 3.5:1. The four SRAMs stand upright (R0, R180, MX or MY only, since fins and gates keep one direction on the die) in a column at the east end, in two sub-columns whose pins face a logic channel between them. The south strip holds the input port and lane feed registers under their tiles' columns, and the header, credit and ready pins and registers at its east end under the SRAM column. The north strip holds the output feed and output port registers. The end column also holds the AHB port, the crossing, the registers and the clock and reset entry. The sizes, the pin plan and the power grid are derived in the floorplan document.
 
 The tiles route on M1 to M5 and the top on M6 and M7 over them. M8 and M9 carry the power mesh. The 2% static drop is shared as 0.5% inside a tile and 1.5% in the top, because the two drops add. For IR each 256x64 SRAM draws 4 mW and the 256x128 SRAM 7 mW.
+
+Functional ECO 1
+----------------
+
+Release 1.4 clears ``est_data`` with the compute reset. Each of the 512 output port registers (``output_data`` of the sixteen tile columns, in the north strip) takes the synchronized compute reset as a synchronous clear, as ``est_port`` and ``est_nsc`` do, so its D input becomes ``compute_rst_n & feed_data``. Their clock gate already opens while the domain is in reset, since ``output_enable`` includes ``!compute_rst_n``, and stays closed after it until ``est_valid_feed``. The registers therefore clear at the first edge with ``compute_rst_n`` low and hold 0 until the first estimate. That edge is ``E3``, two cycles after the first edge that samples ``rst_n`` low, as the interface document gives (Resets, Estimate outputs in a compute reset). No register, port, clock gate or clock net is added, and the tiles, the SRAMs and their views are unchanged.
+
+The change is made as an ECO on the routed top of release 1.3. The sources of release 1.3 stay as they are, so that the build still makes its database. The RTL, model and bench changes are patches in ``eco/eco1`` that the build applies to a copy, and the ECO stage edits the routed database. It places one AND gate before each register, next to it, and buffers the reset from its present tree to the north strip. It then legalizes with every cell of the start locked, routes the changed nets incrementally, mends setup and hold on the new paths and writes the ECO database. Equivalence compares the ECO netlist with the patched RTL's synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+     - Derivation
+   * - gates
+     - 512
+     - one 2-input AND gate for each output port register
+   * - reset buffers
+     - 33 to 44
+     - 22 leaf buffers at about 24 sinks each, and 11 to 22 repeaters along the 650 um run from the synchronizer in the east column to the west end of the north strip
+   * - cells for the new paths
+     - up to 24
+     - the reset path is a full cycle and needs no hold cell; the data path gains a gate, so its hold improves; a few repeaters or delay cells may mend slew or margin
+   * - cells added
+     - 580 at most
+     - the three rows above
+   * - cells moved or removed
+     - 0
+     - every start cell is locked, and only filler cells give way
+   * - nets routed again
+     - 1,180 at most
+     - 512 data nets split by their gates, 512 new gate outputs, the reset branch and up to 44 buffered reset nets (1,069), and 10% more for neighbours' wires that the router moves
+   * - area
+     - about 50 um2
+     - of gates, in a north strip of 7,780 um2 that holds about 373 um2 of flops
+   * - timing
+     - one cycle
+     - reset path about 650 um from the east column, against a present slack of +158 ps at 1,194 sinks; the data path loses one gate delay of setup
+   * - power
+     - under 1 mW
+     - one more gate for each output bit, toggling with the data, against 172 mW
+
+The ECO has its own sign-off configuration with the top's limits unchanged. Its ``[frozen]`` table keeps the ports, pins, pin order, outline, clock tree and placement of the release 1.3 database, and its goals hold the figures above.
