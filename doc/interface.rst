@@ -279,12 +279,16 @@ Resets
 ``rst_n`` resets the compute domain. It is synchronized inside, so the clock must run while it is low, and it takes effect within 3 cycles of its assertion at the pin. While the compute domain is in reset:
 
 * ``ls_ready``, ``ls_credit_valid`` and ``est_valid`` are low, and no beat is accepted;
-* bursts in flight are abandoned, give no further estimates and return no credit, and an update in progress is abandoned before its write;
+* bursts in flight are abandoned, give no further estimates and return no credit, and an update in progress is abandoned before its write (see Statistics update in a compute reset);
 * every port loses its history and is no longer outstanding;
 * the registers return to their reset values and the AHB staging registers are emptied;
 * AHB accesses to the block end with an ERROR response, until the AHB port has seen the release as given below.
 
 The AHB port sees the release of ``rst_n`` through the compute domain. Let ``clk`` edge ``r`` be the first rising edge after ``rst_n`` is released at the pin. The port sees the release at the second rising ``hclk`` edge after ``clk`` edge ``r + 4``. A transfer whose address phase is sampled at that ``hclk`` edge or later is served as usual. One whose address phase is sampled after the release but before that edge still ends with ERROR, even when its data phase lasts beyond the edge. As for clearing ``STATUS`` (see Protocol errors), this assumes that no ``clk`` edge coincides with an ``hclk`` edge.
+
+The memories keep their contents, so the coefficient sets survive a compute reset. The registers do not, and ``CONTROL.enable`` returns to 0, so software must load the registers again and set ``enable`` before the stream resumes. ``ls_ready`` rises once the tiles and the sequencer have left reset and ``enable`` is 1. ``ls_ready`` rises no later than 3 ``clk`` cycles after the ``hclk`` edge at which the OKAY response of the write that sets ``enable`` is sampled. A beat with ``ls_sop`` in the first cycle that ``ls_ready`` is high is accepted.
+
+``hresetn`` resets the AHB port only. While it is low, ``hreadyout`` is high, ``hresp`` is OKAY and no transfer is taken. An access whose request had already crossed to the compute domain completes there, so a whole-row memory write is either done or not done. Staging registers are emptied, which drops a row that was partly written. The stream is not affected. A transfer whose address phase is in the first ``hclk`` cycle after ``hresetn`` is released is taken.
 
 Estimate outputs in a compute reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -313,9 +317,57 @@ This holds for every reset that meets the minimum below, whatever its length, an
 
 For a synchronous reset ``E1`` is exact. For an asynchronous fall of ``rst_n``, ``E1`` is the first edge at least the port's setup time after the fall, and can be one edge later when the fall meets that edge's window, so the clearing edge is exact to within one edge.
 
-The memories keep their contents, so the coefficient sets survive a compute reset. The registers do not, and ``CONTROL.enable`` returns to 0, so software must load the registers again and set ``enable`` before the stream resumes. ``ls_ready`` rises once the tiles and the sequencer have left reset and ``enable`` is 1. ``ls_ready`` rises no later than 3 ``clk`` cycles after the ``hclk`` edge at which the OKAY response of the write that sets ``enable`` is sampled. A beat with ``ls_sop`` in the first cycle that ``ls_ready`` is high is accepted.
+Statistics update in a compute reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``hresetn`` resets the AHB port only. While it is low, ``hreadyout`` is high, ``hresp`` is OKAY and no transfer is taken. An access whose request had already crossed to the compute domain completes there, so a whole-row memory write is either done or not done. Staging registers are emptied, which drops a row that was partly written. The stream is not affected. A transfer whose address phase is in the first ``hclk`` cycle after ``hresetn`` is released is taken.
+Let edge ``t`` be the edge at which the input port register captures the last beat of a completed burst. Its update writes the port's row at edge ``W``, and the credit leaves at the same edge, so ``ls_credit_valid`` is high from ``W`` until ``W + 1``. ``W`` is ``t + 55``. A header in the input port register at edge ``t + 24`` or ``t + 54`` meets the update's row read or its write in the statistics memory and moves ``W`` one edge later (see Where requests meet).
+
+A compute reset abandons the update or lets it finish according to its edge ``E3`` (see Estimate outputs in a compute reset):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``E3``
+     - Row
+     - Credit
+   * - before ``W``
+     - not written, keeps the value it had before the burst
+     - not returned
+   * - ``W``
+     - written with the update
+     - not returned
+   * - after ``W``
+     - written with the update
+     - returned at ``W``
+
+With no header at edges ``t + 24`` and ``t + 54``, a reset with ``E1`` at ``t + 52`` or earlier therefore leaves the row unwritten, ``E1 = t + 53`` writes the row and returns no credit, and ``E1`` at ``t + 54`` or later returns the credit at ``t + 55`` before the reset acts. The estimates of the burst can all have left by then, because the last one stands at ``t + 16``. A burst whose last estimate is abandoned by the reset has no update at all.
+
+The receiver can tell the outcome from the credit in every case but one. If the credit leaves before ``E3``, the row holds the update. If ``E3`` is before ``t + 55``, the row holds its old value. If ``E3`` is ``t + 55`` or later and no credit left before it, either value may be found in the row. For a reset whose fall is asynchronous, ``E1`` is exact only to within one edge (see Estimate outputs in a compute reset), so either value may also be found when ``E3`` is one edge before ``W``.
+
+Every port loses its history in the reset whatever the outcome, so the next burst of the port starts afresh and the row is seen only by an AHB read.
+
+Short resets
+~~~~~~~~~~~~
+
+A reset of ``n`` edges is one in which the synchronizer samples ``rst_n`` low at ``n`` consecutive rising edges, ``E1`` to ``En``. The tiles take the compute reset two edges after the rest of the domain, so that their first edge in reset is ``E5``. After a reset of one or two edges the rest of the domain has left reset while the tiles still run from their state before it, and the statistics path takes the statistics that the tiles send in that time. The statistics path can then be left out of step in these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - When
+   * - one edge
+     - at power-up, or with ``E1`` from ``t + 15`` to ``t + 19`` after the last beat ``t`` of a completed burst
+   * - two edges
+     - at power-up, or with ``E1`` from ``t + 15`` to ``t + 18`` after the last beat ``t`` of a completed burst
+
+At power-up the tiles may hold any state. After a completed burst they send its statistics from edge ``t + 18`` to ``t + 21``.
+
+While the statistics path is out of step, every update writes a row whose fields and set are undefined, and gives the port history as usual. A later burst of such a port with ``ls_init`` low then uses an undefined set, so its estimates are undefined too. A burst started afresh uses ``DEFAULT_SET`` and its estimates are as usual. Each completed burst still returns exactly one credit, after its row has been written and within the bound of Credits, but it can leave up to two edges before ``W``. Everything else that the reset does is as without the short reset, including the estimate outputs, ``ls_ready``, the history and the registers.
+
+The statistics path is in step again after the next compute reset that is not itself one of these cases, such as any reset of three edges or more. Rows written while it was out of step stay undefined until an update started afresh or an AHB write writes them again. An AHB read returns what the row holds.
+
+The minimum reset at power-up is therefore three edges. ``rst_n`` must be low across at least four rising ``clk`` edges, or across three when it is driven synchronously to ``clk``, because the release can meet the setup or hold window of the last edge. After power-up the minimum of Estimate outputs in a compute reset holds for every other result of a reset, and a reset of one or two edges leaves the statistics in step as long as it keeps clear of the edges in the table.
 
 AHB-Lite port
 -------------
