@@ -141,24 +141,29 @@ ci-flow: place-tile
 
 -include flow/top/top.mk
 include flow/checks.mk
+include flow/eco/eco1.mk
+-include flow/eco/eco1_layout.mk
 include flow/handoff/handoff.mk
 
 # function checks by the sign-off command, each in its own folder; coverage and mutants
 # are taken over both levels by the top's bench
-.PHONY: function-top function-tile ci tools-present simulate-top test-taps reset-check
+.PHONY: function-top function-eco1 function-tile ci tools-present simulate-top test-taps reset-check
 function-top:
 	signoff run signoff/che_top.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/function_top
+
+function-eco1: eco1-sources
+	signoff run signoff/che_top_eco1.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function_eco1
 
 function-tile:
 	signoff run signoff/che_tile.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_tile
 
 # continuous integration, the test command; the function checks of the top, the longest
 # step, run beside the others
-CI_STEPS := function-top function-tile simulate-top test-taps reset-check test-tile-checks test-top-checks ci-flow \
+CI_STEPS := function-top function-eco1 function-tile simulate-top simulate-eco1 test-taps reset-check reset-check-eco1 test-tile-checks test-top-checks ci-flow \
   $(addprefix check-tile-,$(TILE_CHECKS)) equivalence-tile views-tile test-view-merge test-handoff-checks early-tile own-checks-tile \
   place-top checks-top check-top-register_fanout check-top-slvt_share early-top check-reset-netlist test-own-checks
 ci:
-	scripts/run_steps.sh --background function-top $(filter-out function-top,$(CI_STEPS))
+	scripts/run_steps.sh --background function-top --background function-eco1 $(filter-out function-top function-eco1,$(CI_STEPS))
 
 tools-present:
 	for tool in signoff verilator openroad klayout python3 tclsh $(SYNTH) $(PNR) $(EQCHECK) $(SIM); do \
@@ -187,22 +192,29 @@ $(SIM_DIR)/reset_check.log: $(TOP_RTL) tb/che_reset_check_tb.f tb/che_reset_chec
 	$(call simulate,tb/che_reset_check_tb.f,che_reset_check_tb,$@,)
 
 # The release runs, the tile's first and into the folder that the top's levels check reads,
-# so that the top finds a tile run on the same GDS and counts the tiles' power.
+# so that the ECO finds a tile run on the same GDS and counts the tiles' power.
 .PHONY: release-runs
 release-runs:
 	signoff run signoff/che_tile.toml -j $(THREADS) --release --out build/signoff/che_tile
-	signoff run signoff/che_top.toml -j $(THREADS) --release --out build/signoff/che_top_release
+	signoff run signoff/che_top_eco1.toml -j $(THREADS) --release --out build/signoff/che_top_eco1_release
 
-# every level from the sources to GDS, judged by the sign-off command and by the own checks;
-# every step runs, and the target fails if any of them failed
+# every level from the sources to GDS, release 1.3 and then its ECO, judged by the sign-off
+# command and by the own checks on the ECO database; every step runs, and the target fails
+# if any of them failed. The top of release 1.3 is judged too with SIGNOFF_TOP=1.
 # (SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv)
 SIGNOFF_ARGS ?=
+SIGNOFF_TOP ?=
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) gds-tile views-tile || status=1; \
 	signoff run signoff/che_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/che_tile || status=1; \
-	$(MAKE) gds-top timing-final-top image-routed-top || status=1; \
-	$(MAKE) -k checks-routed own-checks-tile own-checks-top || status=1; \
-	signoff run signoff/che_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/che_top || status=1; \
+	$(MAKE) gds-top timing-final-top || status=1; \
+	$(MAKE) eco1-sources synth-eco1 eco1-layout eco1-gds eco1-timing eco1-image || status=1; \
+	$(MAKE) -k checks-routed-eco1 own-checks-tile own-checks-eco1 reset-check-eco1 test-taps-eco1 || status=1; \
+	signoff run signoff/che_top_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/che_top_eco1 || status=1; \
+	if [ -n "$(SIGNOFF_TOP)" ]; then \
+	  $(MAKE) -k checks-routed own-checks-top image-routed-top || status=1; \
+	  signoff run signoff/che_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/che_top || status=1; \
+	fi; \
 	exit $$status

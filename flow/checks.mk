@@ -18,6 +18,12 @@ TOP_STITCHED ?= $(firstword $(wildcard $(TOP)/4_1_stitch.def) $(TOP_PLACED))
 TOP_CHAIN_LISTING ?= $(wildcard $(TOP)/scan_chains.txt)
 TOP_SCAN_CHAINS ?= $(if $(TOP_CHAIN_LISTING),72,64)
 TOP_CONSTRAINTS ?= constraints
+TOP_REPORTS ?= $(TOP)/reports
+
+# bench and design description that the netlist runs take, so that a patched copy can be named
+NETLIST_DESIGN ?= designs/che_top.json
+NETLIST_BENCH ?= model/che_model.sv tb/che_bench_pkg.sv tb/che_top_tb.sv
+NETLIST_RESET_LIST ?= tb/che_reset_check_netlist.f
 TOP_MACRO_VIEWS = $(TILE_VIEWS)/che_tile.lef $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_256x128.lef
 TOP_MACRO_LIBS_SS = $(TILE_VIEWS)/che_tile_ss.lib $(PLATFORM_LIB)/fakeram_256x64.lib $(PLATFORM_LIB)/fakeram_256x128.lib
 
@@ -45,7 +51,7 @@ $(addprefix flat-timing-,$(FLAT_CASES)): flat-timing-%:
 	  > $(CHECKS)/top/flat/$*.estimated.log 2>&1 || (tail -20 $(CHECKS)/top/flat/$*.estimated.log; echo "FAIL: no estimate of the top's wires"; false))
 	DESIGN=che_top NETLISTS="$(TILE_NETLIST) $(TOP_NETLIST)" BLOCK=che_tile BLOCK_SPEF=$(TILE_SPEF) \
 	  SPEF=$(or $(TOP_SPEF),$(CHECKS)/top/flat/$*.estimated.spef) CLOCK_TREE=$(if $(TOP_SPEF),1,0) \
-	  $(if $(TOP_SPEF),REFERENCES=$(TOP)/reports/6_final_$(subst -,_,$*).reference) \
+	  $(if $(TOP_SPEF),REFERENCES=$(TOP_REPORTS)/6_final_$(subst -,_,$*).reference) \
 	  SDC=$(TOP_CONSTRAINTS)/che_top_$(word 1,$(subst -, ,$*)).sdc CORNER=$(word 2,$(subst -, ,$*)) REPORTS=$(CHECKS)/top/flat/$* \
 	  $(FLAT_TIMING) > $(CHECKS)/top/flat/$*.log 2>&1; $(call verdict,$(CHECKS)/top/flat/$*.log)
 
@@ -96,13 +102,14 @@ check-reset-netlist: SIM := $(SIM)
 check-reset-netlist: SIM_DIR := $(CHECKS)/sim
 check-reset-netlist: $(CHECKS)/models/cells.v
 	mkdir -p $(CHECKS)/top
-	printf '%s\n' $(CHECKS)/models/cells.v $(TILE_NETLIST) $(TOP_NETLIST) '-f tb/che_reset_check_netlist.f' > $(CHECKS)/top/reset_check.f
+	printf '%s\n' $(CHECKS)/models/cells.v $(TILE_NETLIST) $(TOP_NETLIST) '-f $(NETLIST_RESET_LIST)' > $(CHECKS)/top/reset_check.f
 	$(call simulate,$(CHECKS)/top/reset_check.f,che_reset_check_netlist_tb,$(CHECKS)/top/reset_check.log,)
 	@echo "PASS: no control output of $(TOP_NETLIST) and no st_valid of $(TILE_NETLIST) is unknown after reset, and every transfer after each reset ended as expected"
 
 # the bench's reset runs on the netlists of the top and the tiles, in four states. The top's
 # netlist is the routed one here, never the placed one, and a missing netlist fails.
-NETLIST_RUNS := $(shell python3 -c 'import json; print(*[i for i, a in enumerate(json.load(open("designs/che_top.json"))["bench"]["plusargs"]) if "reset" in a])')
+NETLIST_RUNS := $(shell python3 -c 'import json; print(*[i for i, a in enumerate(json.load(open("$(NETLIST_DESIGN)"))["bench"]["plusargs"]) if "reset" in a])')
+netlist_plusargs = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[2]))["bench"]["plusargs"][int(sys.argv[1])])' $(1) $(NETLIST_DESIGN))
 NETLIST_LOGS = $(foreach run,$(NETLIST_RUNS),$(CHECKS)/netlist/run_$(run).log)
 NETLIST_TIME_LIMIT ?= 3600
 .PHONY: simulate-netlist $(NETLIST_LOGS)
@@ -118,8 +125,8 @@ $(NETLIST_LOGS): $(CHECKS)/netlist/run_%.log: $(CHECKS)/models/cells.v
 	@for netlist in $(TOP_NETLIST) $(TILE_NETLIST); do test -s $$netlist || { echo "FAIL: no netlist $$netlist"; exit 1; }; done
 	mkdir -p $(CHECKS)/netlist
 	printf '%s\n' $(CHECKS)/models/cells.v tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
-	  $(TILE_NETLIST) $(TOP_NETLIST) model/che_model.sv tb/che_bench_pkg.sv tb/che_top_tb.sv > $(CHECKS)/netlist/run_$*.f
-	$(call simulate,$(CHECKS)/netlist/run_$*.f,che_top_tb,$@,$(call bench_plusargs,$*))
+	  $(TILE_NETLIST) $(TOP_NETLIST) $(NETLIST_BENCH) > $(CHECKS)/netlist/run_$*.f
+	$(call simulate,$(CHECKS)/netlist/run_$*.f,che_top_tb,$@,$(call netlist_plusargs,$*))
 
 own-checks-tile: $(addprefix flat-timing-tile-,$(FLAT_CASES)) check-scan-shift-tile
 own-checks-top: $(addprefix flat-timing-,$(FLAT_CASES)) check-scan-shift-top check-reset-netlist simulate-netlist

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # make run_steps: each make target is one step. A failed step named at the start
 # of a row of signoff/pending is a known miss and is reported as pending.
-# With --background STEP first, that step runs beside the others, which run one at a
-# time, and is reported when it ends after them.
+# Each --background STEP given first runs beside the others, which run one at a time,
+# and is reported when it ends after them.
 set -u
 log_dir=build/ci/logs
 mkdir -p "$log_dir"
@@ -26,15 +26,17 @@ report() {  # step, exit status, start time
   echo "step $step: $result, $(( $(date +%s) - start )) s"
 }
 
-background=""
-if [ "${1:-}" = "--background" ]; then
-  background=$2
+backgrounds=()
+background_pids=()
+background_starts=()
+while [ "${1:-}" = "--background" ]; do
+  backgrounds+=("$2")
+  background_starts+=("$(date +%s)")
+  make --no-print-directory "$2" > "$log_dir/$2.log" 2>&1 &
+  background_pids+=($!)
+  echo "step $2: started beside the others"
   shift 2
-  background_start=$(date +%s)
-  make --no-print-directory "$background" > "$log_dir/$background.log" 2>&1 &
-  background_pid=$!
-  echo "step $background: started beside the others"
-fi
+done
 
 for step in "$@"; do
   start=$(date +%s)
@@ -42,10 +44,10 @@ for step in "$@"; do
   report "$step" $? "$start"
 done
 
-if [ -n "$background" ]; then
-  wait "$background_pid"
-  report "$background" $? "$background_start"
-fi
+for index in "${!backgrounds[@]}"; do
+  wait "${background_pids[$index]}"
+  report "${backgrounds[$index]}" $? "${background_starts[$index]}"
+done
 echo "$pending steps fail as listed in signoff/pending"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,6 +1,8 @@
 # hand-off views of both levels, read back in the timer and the placer, and the top's models
 # against its routed layout
 export HANDOFF ?= build/handoff
+# the top that ships: the database of Functional ECO 1 on the routed top of release 1.3
+HANDOFF_LAYOUT ?= $(ECO1)
 HANDOFF_TILE := $(HANDOFF)/che_tile
 HANDOFF_TOP := $(HANDOFF)/che_top
 HANDOFF_CASES := func_ss func_ff shift_ss shift_ff
@@ -17,12 +19,13 @@ HANDOFF_READBACK := $(patsubst %,$(HANDOFF)/readback/%.txt,che_tile.lef che_top.
 # is stood for by a stamp that takes its time, so that a newer layout remakes the views.
 HANDOFF_INPUTS = $(TILE)/6_final.v $(TILE)/6_final.spef $(TILE)/6_final.def \
   $(TILE_VIEWS)/che_tile.lef $(TILE_VIEWS)/che_tile_ss.lib $(TILE_VIEWS)/che_tile_ff.lib \
-  $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.gds $(TOP)/6_final.spef
+  $(HANDOFF_LAYOUT)/6_final.odb $(HANDOFF_LAYOUT)/6_final.def $(HANDOFF_LAYOUT)/6_final.v $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF_LAYOUT)/6_final.spef
 input = $(HANDOFF)/inputs/$(subst /,_,$(1))
 
 .PHONY: handoff handoff-views test-handoff-checks
 handoff:
 	$(MAKE) --no-print-directory gds-tile views-tile gds-top timing-final-top
+	$(MAKE) --no-print-directory eco1-sources synth-eco1 eco1-layout eco1-gds eco1-timing
 	mkdir -p $(HANDOFF)/inputs
 	for file in $(HANDOFF_INPUTS); do \
 	  test -f $$file || { echo "no $$file to make the views from"; exit 1; }; \
@@ -52,22 +55,25 @@ $(HANDOFF_TILE)/che_tile.spef: $(call input,$(TILE)/6_final.spef)
 	cp $(TILE)/6_final.spef $@
 
 # top: layout, netlist and parasitics as routed; one set of extraction rules serves both corners
-$(HANDOFF_TOP)/che_top.gds: $(call input,$(TOP)/6_final.gds)
+$(HANDOFF_TOP)/che_top.gds: $(call input,$(HANDOFF_LAYOUT)/6_final.gds)
 	mkdir -p $(dir $@)
-	cp $(TOP)/6_final.gds $@
+	cp $(HANDOFF_LAYOUT)/6_final.gds $@
 
-$(HANDOFF_TOP)/che_top.v: $(call input,$(TOP)/6_final.v)
+$(HANDOFF_TOP)/che_top.v: $(call input,$(HANDOFF_LAYOUT)/6_final.v)
 	mkdir -p $(dir $@)
-	cp $(TOP)/6_final.v $@
+	cp $(HANDOFF_LAYOUT)/6_final.v $@
 
-$(HANDOFF_TOP)/che_top.spef: $(call input,$(TOP)/6_final.spef)
+$(HANDOFF_TOP)/che_top.spef: $(call input,$(HANDOFF_LAYOUT)/6_final.spef)
 	mkdir -p $(dir $@)
-	cp $(TOP)/6_final.spef $@
+	cp $(HANDOFF_LAYOUT)/6_final.spef $@
 
 # top: abstract and timing models, one mode and one corner a session
-HANDOFF_MODEL_INPUTS = $(call input,$(TOP)/6_final.odb) $(call input,$(TOP)/6_final.spef) \
+HANDOFF_MODEL_INPUTS = $(call input,$(HANDOFF_LAYOUT)/6_final.odb) $(call input,$(HANDOFF_LAYOUT)/6_final.spef) \
   $(call input,$(TILE_VIEWS)/che_tile_ss.lib) $(call input,$(TILE_VIEWS)/che_tile_ff.lib) flow/handoff/model.tcl $(TOP_SDC)
 
+$(HANDOFF_TOP)/reports/che_top_abstract.lef $(HANDOFF_TOP_LIBS): export TOP_BUILD = $(HANDOFF_LAYOUT)
+$(HANDOFF)/port_timing/che_top_%: export TOP_BUILD = $(HANDOFF_LAYOUT)
+$(HANDOFF_TOP)/che_top_%.sdc: export TOP_BUILD = $(HANDOFF_LAYOUT)
 $(HANDOFF_TOP)/reports/che_top_abstract.lef $(HANDOFF_TOP)/che_top_func_ss.lib: export MODE = func
 $(HANDOFF_TOP)/reports/che_top_abstract.lef $(HANDOFF_TOP)/che_top_func_ss.lib: export CORNER = ss
 $(HANDOFF_TOP)/reports/che_top_abstract.lef $(HANDOFF_TOP)/che_top_func_ss.lib &: $(HANDOFF_MODEL_INPUTS)
@@ -122,8 +128,8 @@ $(HANDOFF)/readback/che_tile.lef.txt: $(HANDOFF_TILE)/che_tile.lef $(HANDOFF)/re
 	$(call readback_lef,che_tile,$<,$(TILE)/6_final.def,M5)
 
 $(HANDOFF)/readback/che_top.lef.txt: $(HANDOFF_TOP)/che_top.lef $(HANDOFF)/readback/che_top_wrapper.v flow/handoff/read_lef.tcl \
-    $(call input,$(TOP)/6_final.def)
-	$(call readback_lef,che_top,$<,$(TOP)/6_final.def,M9)
+    $(call input,$(HANDOFF_LAYOUT)/6_final.def)
+	$(call readback_lef,che_top,$<,$(HANDOFF_LAYOUT)/6_final.def,M9)
 
 # port timing from the routed layouts and from the models under the same constraints; the layout's
 # session of the top also writes the constraints of its mode as the timer resolved them at that corner
@@ -140,7 +146,7 @@ $(HANDOFF_TOP)/che_top_%.sdc: export MODE = $(call handoff_mode,$*)
 $(HANDOFF_TOP)/che_top_%.sdc: export CORNER = $(call handoff_corner,$*)
 $(HANDOFF_TOP)/che_top_%.sdc: export VIEW = layout
 
-$(HANDOFF)/port_timing/che_top_%.layout.tsv $(HANDOFF_TOP)/che_top_%.sdc: $(call input,$(TOP)/6_final.v) $(call input,$(TOP)/6_final.spef) \
+$(HANDOFF)/port_timing/che_top_%.layout.tsv $(HANDOFF_TOP)/che_top_%.sdc: $(call input,$(HANDOFF_LAYOUT)/6_final.v) $(call input,$(HANDOFF_LAYOUT)/6_final.spef) \
     $(call input,$(TILE_VIEWS)/che_tile_ss.lib) $(call input,$(TILE_VIEWS)/che_tile_ff.lib) flow/handoff/port_timing.tcl $(TOP_SDC)
 	$(call layout,flow/handoff/port_timing.tcl,$(HANDOFF)/port_timing/che_top_$*.layout.log)
 
