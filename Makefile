@@ -142,7 +142,7 @@ ci-flow: place-tile
 -include flow/top/top.mk
 include flow/checks.mk
 include flow/eco/eco1.mk
--include flow/eco/eco1_layout.mk
+include flow/eco/eco1_layout.mk
 include flow/handoff/handoff.mk
 
 # function checks by the sign-off command, each in its own folder; coverage and mutants

@@ -83,7 +83,7 @@ reason = "hburst and hprot are accepted and ignored, and a transfer is taken on 
 
 # the routed top of release 1.3 keeps its ports, pins, outline, clock tree and placement
 [frozen]
-start = "$top/6_final.odb"
+start = "$top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # ECO budget of the specification (Functional ECO 1): 512 gates, up to 44 reset buffers and
