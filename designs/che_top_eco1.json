@@ -63,11 +63,11 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_stream+rst_n_release+reset_lengths",
-      "+test=reset_ahb+hresetn_release +powerup_edges=2",
-      "+test=ahb_traffic",
+      "+test=short_powerup+reset_ahb+hresetn_release +powerup_edges=2",
+      "+test=ahb_traffic+update_resets",
       "+test=min_bursts+reset_pulses+near_ties+cancel_ties+access_times +hclk_phase_ns=0.75",
       "+test=full_scale+release_window +hclk_phase_ns=0.45",
-      "+test=default_set+threshold_writes+reset_writes+access_times +hclk_phase_ns=1.15 +powerup_edges=1",
+      "+test=short_powerup+default_set+threshold_writes+reset_writes+access_times +hclk_phase_ns=1.15 +powerup_edges=1",
       "+test=errors+error_pairs+ready_enable+nsc_cut+status_clear",
       "+test=ports+release_window +hclk_phase_ns=0.55",
       "+test=random+snr_select+short_average +seed=1",
