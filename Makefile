@@ -211,7 +211,7 @@ signoff:
 	signoff run signoff/che_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/che_tile || status=1; \
 	$(MAKE) gds-top timing-final-top || status=1; \
 	$(MAKE) eco1-sources synth-eco1 eco1-layout eco1-gds eco1-timing eco1-image || status=1; \
-	$(MAKE) -k checks-routed-eco1 own-checks-tile own-checks-eco1 reset-check-eco1 test-taps-eco1 || status=1; \
+	$(MAKE) -k checks-routed-eco1 own-checks-tile own-checks-eco1 simulate-eco1 reset-check-eco1 test-taps-eco1 test-own-checks-eco1 || status=1; \
 	signoff run signoff/che_top_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/che_top_eco1 || status=1; \
 	if [ -n "$(SIGNOFF_TOP)" ]; then \
 	  $(MAKE) -k checks-routed own-checks-top image-routed-top || status=1; \

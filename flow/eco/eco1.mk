@@ -67,4 +67,4 @@ checks-routed-eco1:
 # their data through a reset
 test-own-checks-eco1: $(ECO1_SRC)/patched
 	mkdir -p $(ECO1_CHECKS)/bad
-	$(call expect_fail,$(CHECK_MAKE) check-reset-netlist $(ECO1_CHECK_VARS) TOP_NETLIST=$(TOP)/6_final.v CHECKS=$(ECO1_CHECKS)/bad,$(ECO1_CHECKS)/bad/reset.out,ECO reset check,'est_data')
+	$(call expect_fail,$(CHECK_MAKE) check-reset-netlist $(ECO1_CHECK_VARS) TOP_NETLIST=$(TOP)/6_final.v CHECKS=$(ECO1_CHECKS)/bad,$(ECO1_CHECKS)/bad/reset.out,ECO reset check,'FAIL estimate outputs')
