@@ -122,3 +122,28 @@ A second reading of the plan against the requirements found the cases below. Eac
      - held
      - None needed. The variant is ``v = k - s`` for every ``k``, so ``k = 1`` takes variant 1, and the middle window of four taps takes delay line positions 3 to 6.
      - tile parameter bench at ``TAPS = 4`` with impulse bursts (``make test-taps``), which passes before and after
+
+Functional ECO 1
+----------------
+
+The plan's section on Functional ECO 1 (``est_data`` cleared by a compute reset) was reviewed in the same way, against the requirements, the plan and the built design's interface document, RTL and floorplan. The review worked the edges through the synchronizer, a one-edge power-up reset from the unknown state, back-to-back resets, scan shift, the kinds of the ``[frozen]`` table, equivalence, area and the reach of the reset net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``rst_n`` falls 10 ps before ``clk`` edge 1 and rises 10 ps after it. The synchronizer's first stage has no asynchronous clear and can settle at 1, so ``compute_rst_n`` never falls, ``est_data`` keeps its last estimate and the compute domain is not reset. If the fall alone meets edge 1, the clear comes one edge later. The plan had promised a reset of any length, one edge included.
+     - moderate
+     - The interface document states the minimum reset: ``rst_n`` low across at least two rising ``clk`` edges, or driven synchronously to ``clk``, where one edge is enough. The clearing edge is ``E3``, the third edge counting the first that samples the low, exact to within one edge for an asynchronous fall.
+     - bench runs ``test=reset_stream+rst_n_release+reset_lengths`` (resets of one edge driven synchronously, two, twelve and thirteen cycles, in mid-burst and idle, ``est_data`` checked every cycle), ``test=short_powerup+...`` with one and two edges of power-up reset, in four states too (``make simulate-eco1``) and on the routed netlist (``make own-checks-eco1``); four-state reset check (``make reset-check-eco1``), which fails on the netlist of release 1.3 (``make test-own-checks-eco1``)
+   * - E2
+     - 512 sinks at 24 each need 22 leaf buffers, and the 650 um run from the east column to the west end of the north strip needs 11 to 22 repeaters, against the plan's 25 buffers in all.
+     - minor
+     - The budget is 33 to 44 reset buffers, and the ECO's goal on the cells added allows for them.
+     - run r18: 545 cells added (512 gates, 33 reset buffers), against the goal of 580 in ``signoff/che_top_eco1.toml``
