@@ -61,6 +61,8 @@ Sizes across are whole placement sites (0.054 um) and sizes up are whole rows (0
      - 9.936 + 570.67 + 59.616 by 36.72 + 133.92 + 12.15
      - 640.224 x 182.79 um, ratio 3.503
 
+In Functional ECO 1 the north strip also takes an AND gate beside each of the 512 output port registers and the compute reset's branch to them: a tap on the reset tree near x = 426 um, ten repeaters 45 um apart along the strip and 22 leaf buffers of up to 24 registers, all placed between the cells of release 1.3 where filler cells stood (run r18).
+
 The width is set by the tiles, their channels and the end column. The height is then the width divided by 3.5, and the south strip takes what the tile array and the north strip leave of it (640.224 / 3.5 - 133.92 - 12.15 = 36.85 um, 36.72 um on the grid). The input port registers are set down in its lowest 18 rows, and the lane feeds stand above them. The rest of the strip holds the header sequencer, part of the statistics reduction, the lower row's coefficient copies and the buffers of the broadcast, and stays sparsely filled.
 
 The core is the die. The ports sit on its edges, and the rows reach the edges, so that port registers can stand next to their pins.

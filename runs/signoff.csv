@@ -35,3 +35,22 @@ che_top,setup_slack_ns,0.037989
 che_top,synth_cells,18986
 che_top,timed_endpoints,28800
 che_top,wire_length_um,491005
+che_top_eco1,bench_credit_cycles,39
+che_top_eco1,bench_estimates_per_kcycle,16000
+che_top_eco1,bench_latency_cycles,16
+che_top_eco1,bench_steady_end_ns,9813
+che_top_eco1,bench_steady_start_ns,1334
+che_top_eco1,cell_area_um2,5228.72
+che_top_eco1,core_area_um2,117027
+che_top_eco1,die_area_um2,117027
+che_top_eco1,excepted_endpoints,472
+che_top_eco1,exceptions,17
+che_top_eco1,hold_slack_ns,0.00948
+che_top_eco1,max_delays_ns,1
+che_top_eco1,multicycles,19
+che_top_eco1,period_ns,1
+che_top_eco1,power_mw,172.379
+che_top_eco1,setup_slack_ns,0.037921
+che_top_eco1,synth_cells,19019
+che_top_eco1,timed_endpoints,28800
+che_top_eco1,wire_length_um,492350
