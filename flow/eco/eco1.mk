@@ -50,7 +50,8 @@ $(ECO1)/sim/taps.log: SIM_DIR := $(ECO1)/sim
 $(ECO1)/sim/taps.log: $(ECO1_SRC)/patched
 	$(call simulate,$(ECO1_SRC)/tb/che_tile_taps_tb.f,che_tile_taps_tb,$@,)
 
-# own checks on the ECO database, with the patched bench for the netlist runs
+# own checks on the ECO database, with the patched bench for the netlist runs; the placement
+# checks of the routed tile go with those of the ECO
 ECO1_CHECKS ?= build/checks_eco1
 ECO1_CHECK_VARS = CHECKS=$(ECO1_CHECKS) TOP_NETLIST=$(ECO1)/6_final.v TOP_SPEF=$(ECO1)/6_final.spef TOP_REPORTS=$(ECO1)/reports \
   NETLIST_DESIGN=designs/che_top_eco1.json NETLIST_RESET_LIST=$(ECO1_SRC)/tb/che_reset_check_netlist.f \
@@ -62,6 +63,7 @@ own-checks-eco1: $(ECO1_SRC)/patched
 
 checks-routed-eco1:
 	$(MAKE) --no-print-directory -k checks-top check-top-register_fanout check-top-slvt_share TOP_CHECKED=$(ECO1)/6_final.def
+	$(MAKE) --no-print-directory -k $(addprefix check-tile-,$(TILE_CHECKS)) TILE_PLACED=$(TILE)/6_final.def
 
 # the patched reset check fails on the netlist of release 1.3, whose output registers keep
 # their data through a reset
