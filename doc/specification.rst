@@ -334,4 +334,6 @@ The change is made as an ECO on the routed top of release 1.3. The sources of re
      - under 1 mW
      - one more gate for each output bit, toggling with the data, against 172 mW
 
+The reference model's trace of short resets showed that a reset of one or two edges can leave the statistics path out of step, because the tiles take the compute reset two edges after the rest of the domain and the statistics reduction counts the beats that they still send (Loment-CHE interface, Short resets). The ECO leaves that path as it is, and the interface document states the outcome and a power-up minimum of three edges. Clearing the count with the tiles' reset would need a change in ``che_reduce`` beyond the 512 gates.
+
 The ECO has its own sign-off configuration with the top's limits unchanged. Its ``[frozen]`` table keeps the ports, pins, pin order, outline, clock tree and placement of the release 1.3 database, and its goals hold the figures above.

@@ -196,3 +196,23 @@ One row for each run that decided something. Figures are at the slow corner (SS)
      - 0
      - 117,027 die
      - `r17 release 1.3: the top's clock and hold padding, signed off <r17_release_1_3.rst>`_
+   * - r18
+     - top
+     - Functional ECO 1 on the routed top of release 1.3: 512 gates and 33 reset buffers, routed incrementally
+     - +37.9 top
+     - 0
+     - +9.48 (FF)
+     - 0
+     - 0
+     - 117,027 die
+     - `r18 Functional ECO 1 on the routed top <r18_eco1_layout.rst>`_
+   * - r19
+     - both
+     - release 1.4: ``make signoff`` in a clean checkout with the record, the ECO signed off, both release runs
+     - +50.9 tile, +37.9 top
+     - 0
+     - +13.5, +9.48 (FF)
+     - 0
+     - 0
+     - 117,027 die
+     - `r19 release 1.4: Functional ECO 1 signed off <r19_release_1_4.rst>`_
