@@ -141,7 +141,7 @@ The plan's section on Functional ECO 1 (``est_data`` cleared by a compute reset)
      - ``rst_n`` falls 10 ps before ``clk`` edge 1 and rises 10 ps after it. The synchronizer's first stage has no asynchronous clear and can settle at 1, so ``compute_rst_n`` never falls, ``est_data`` keeps its last estimate and the compute domain is not reset. If the fall alone meets edge 1, the clear comes one edge later. The plan had promised a reset of any length, one edge included.
      - moderate
      - The interface document states the minimum reset: ``rst_n`` low across at least two rising ``clk`` edges, or driven synchronously to ``clk``, where one edge is enough. The clearing edge is ``E3``, the third edge counting the first that samples the low, exact to within one edge for an asynchronous fall.
-     - bench runs ``test=reset_stream+rst_n_release+reset_lengths`` (resets of one edge driven synchronously, two, twelve and thirteen cycles, in mid-burst and idle, ``est_data`` checked every cycle), ``test=short_powerup+...`` with one and two edges of power-up reset, in four states too (``make simulate-eco1``) and on the routed netlist (``make own-checks-eco1``); four-state reset check (``make reset-check-eco1``), which fails on the netlist of release 1.3 (``make test-own-checks-eco1``)
+     - bench runs ``test=reset_stream+rst_n_release+reset_lengths`` (resets of one edge driven synchronously, two, twelve and thirteen cycles, in mid-burst and idle, ``est_data`` checked every cycle), ``test=short_powerup+...`` with one and two edges of power-up reset, in four states too (``make simulate-eco1``), where on the routed netlist they hang (listed in ``signoff/pending``); four-state reset check (``make reset-check-eco1``), which fails on the netlist of release 1.3 (``make test-own-checks-eco1``)
    * - E2
      - 512 sinks at 24 each need 22 leaf buffers, and the 650 um run from the east column to the west end of the north strip needs 11 to 22 repeaters, against the plan's 25 buffers in all.
      - minor
