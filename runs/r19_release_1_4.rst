@@ -89,7 +89,19 @@ Runs 2 and 6 start with a power-up reset of two and one edges. On the routed net
    ERROR: build/eco1/src/tb/che_top_tb.sv:3056: che_top_tb: watchdog
    BENCH FAIL (watchdog)
 
-The same runs pass on the RTL in four states and on the routed netlist in two states from three random starts and from all ones (sign-off gatesim). In diagnostic runs of run 6 on the same netlist, power-up resets of three and four edges stopped the same way and one of twelve edges passed. Read from the RTL, not from the netlist's waveforms, the cause is the AHB request synchronizer: its source ``req`` stays unknown until the compute reset has cleared ``armed`` and that has crossed to ``hclk``, so after so short a power-up ``u_cfg.armed`` and ``decoding`` take an unknown value, and ``CONTROL.enable`` keeps it. In two states the synchronizer's reset value of 1 makes ``armed`` wait for a real low, and no access is taken. The miss stands in ``signoff/pending`` under ``simulate-netlist``.
+The same runs pass on the RTL in four states and on the routed netlist in two states from three random starts and from all ones (sign-off gatesim). In diagnostic runs of run 6 on the same netlist, power-up resets of three and four edges stopped the same way and one of twelve edges passed. The first 40 ns of run 6 on the netlist were dumped and read (values of Q):
+
+.. code-block:: text
+
+   rst_n                    0 from 0 ns, 1 from 1 ns
+   u_reset_sync.rst_n       0 from 1 ns, 1 from 2 ns         compute reset of one edge
+   u_ahb_port.req           x until 8 ns, 0, x from 20 ns
+   u_cfg.u_req_sync.stage   1 from 2 ns, x from 3 ns, 0 from 8 ns, x from 20 ns
+   u_cfg.armed              0 from 2 ns, x from 5 ns, 1 from 10 ns
+   u_cfg.decoding           0 from 2 ns, x from 6 ns, 0 from 10 ns, x from 22 ns
+   u_cfg.enable             0 from 2 ns, x from 7 ns
+
+The AHB port's ``req`` is cleared only once ``armed``, cleared by the compute reset, has crossed to ``hclk``, so it is unknown until 8 ns, while the compute domain has left reset at 2 ns. The synchronizer, ``armed`` and ``decoding`` take the unknown, ``CONTROL.enable`` keeps it, and it then runs round the request and acknowledge handshake. In two states the synchronizer's reset value of 1 makes ``armed`` wait for a real low of ``req``, and no access is taken, which the gatesim runs bear out. The RTL resolves the unknown because an unknown condition of an ``if`` takes its ``else``. The miss stands in ``signoff/pending`` under ``simulate-netlist``.
 
 Mutants of the other draws
 --------------------------
