@@ -3,6 +3,8 @@ Loment-CHE release 1.3
 
 Release 1.3 is cut on commit e3521ce (run r17). It hands over ``che_top`` with the same RTL, bench, model and constraints as release 1.2: sixteen hardened ``che_tile`` and four SRAMs in ASAP7, 640.224 x 182.79 um, at 1.0 GHz for ``clk`` and 500 MHz for ``hclk``. Only the layouts changed, to give the top setup margin at SS and to shorten its clock insertion. Release 1.2 is superseded.
 
+Release 1.3 is superseded by release 1.4 (Loment-CHE release 1.4), Functional ECO 1 on its routed top, which clears ``est_data`` with the compute reset.
+
 What changed since 1.2
 ----------------------
 

@@ -13,6 +13,12 @@ Sign-off
    PASS  drc          3 of 3 items passed, 3668 s
    SIGNOFF PASS che_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+   release runs on commit 95cd25f, same build:
+   SIGNOFF PASS che_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS che_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make handoff`` on the same build made every view from the ECO database and read each back; the top's timing models agree with its routed port timing within 2.0 ps (``scan_out[70]`` in shift at SS).
+
 .. list-table::
    :header-rows: 1
 
