@@ -92,7 +92,6 @@ Runs 2 and 6 start with a power-up reset of two and one edges. On the routed net
 .. code-block:: text
 
    [23000] FAIL cycle 23: ls_ready unknown after reset
-   ERROR: build/eco1/src/tb/che_top_tb.sv:3056: che_top_tb: watchdog
    BENCH FAIL (watchdog)
 
 The same runs pass on the RTL in four states and on the routed netlist in two states from three random starts and from all ones (sign-off gatesim). In diagnostic runs of run 6 on the same netlist, power-up resets of three and four edges stopped the same way and one of twelve edges passed. The first 40 ns of run 6 on the netlist were dumped and read (values of Q):
