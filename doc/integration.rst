@@ -120,7 +120,7 @@ Clocks
      - 398.0 to 436.9 ps (417.2 ps)
      - 280.8 to 308.9 ps (295.4 ps)
    * - ``hclk``
-     - 2.0 ns
+     - 2.0 ns or longer
      - 10 ns
      - 94.7 to 97.3 ps (96.1 ps)
      - 57.7 to 59.8 ps (58.8 ps)
@@ -185,13 +185,13 @@ Reset and enable
 
 ``rst_n`` may be asserted and released asynchronously, but ``clk`` must run while it is low, because it is synchronized on ``clk`` and every flop resets synchronously. ``hresetn`` must be asserted and released synchronously to ``hclk``, as AMBA requires, and ``hclk`` must run while it is low. Each copy is brought up as follows:
 
-#. Start ``clk`` and ``hclk``, assert ``hresetn`` and hold ``rst_n`` low across at least 4 rising edges of ``clk`` (3 when it is driven synchronously to ``clk``). A shorter reset at power-up can leave the statistics path out of step (Loment-CHE interface, Short resets). ``est_data`` reads 0 from the third edge after the first that samples ``rst_n`` low until the first estimate.
-#. Release ``hresetn`` and ``rst_n``. AHB accesses end with ERROR until the port sees the release of ``rst_n``, at the second ``hclk`` edge after the fifth ``clk`` edge that follows the release (Loment-CHE interface, Resets).
+#. Start ``clk`` and ``hclk``, assert ``hresetn`` and hold ``rst_n`` low across at least 2 rising edges of ``clk`` (1 when it is driven synchronously to ``clk``). ``est_data`` reads 0 from the third edge after the first that samples ``rst_n`` low until the first estimate.
+#. Release ``hresetn`` and ``rst_n``. AHB accesses end with ERROR, and have no effect, until the port sees the release of ``rst_n`` (Loment-CHE interface, AHB accesses in a compute reset). After a long reset that is the second ``hclk`` edge after the fifth ``clk`` edge that follows the release.
 #. Load the coefficient sets, ``WEIGHT``, ``DEFAULT_SET``, ``DS_THRESHOLD`` and ``SNR_THRESHOLD``. A coefficient word is written as two words, half 0 first, and a statistics row as four, because a row reaches its memory only with its last word.
 #. Write 1 to ``CONTROL.enable``.
 #. ``ls_ready`` rises no later than 3 ``clk`` cycles after the ``hclk`` edge at which the OKAY response of that write is sampled. The upstream block then holds one credit for each of the 256 ports.
 
-After every later compute reset software must load the registers again and set ``enable``. A later reset must be low across at least two rising edges of ``clk``, or one when driven synchronously, and one of one or two edges must keep clear of the edges after a burst that the interface document lists under Short resets. The coefficient sets survive it, because the SRAMs have no reset. ``hresetn`` resets the AHB port alone and leaves the stream running.
+After every later compute reset software must load the registers again and set ``enable``. A later reset must be low across at least two rising edges of ``clk``, or one when driven synchronously, at any time. Every access from the edge at which the port learns of it ends with ERROR and has no effect, so software sees each reset and loads the registers again. The coefficient sets survive it, because the SRAMs have no reset. ``hresetn`` resets the AHB port alone and leaves the stream running.
 
 Supply
 ------

@@ -32,7 +32,7 @@ Ports
      - 1
      - east
      -
-     - fabric clock, 500 MHz, asynchronous to ``clk``
+     - fabric clock, 500 MHz or slower, asynchronous to ``clk``
    * - ``hresetn``
      - in
      - 1
@@ -50,25 +50,25 @@ Ports
      - 1
      - south
      - clk
-     - first beat of a burst
+     - first beat of a burst, read with ``ls_valid``
    * - ``ls_port``
      - in
      - 8
      - south
      - clk
-     - port index, read with ``ls_sop``
+     - port index, read with ``ls_valid`` and ``ls_sop``
    * - ``ls_nsc``
      - in
      - 10
      - south
      - clk
-     - comb subcarriers in one sweep, read with ``ls_sop``
+     - comb subcarriers in one sweep, read with ``ls_valid`` and ``ls_sop``
    * - ``ls_init``
      - in
      - 1
      - south
      - clk
-     - start the port's statistics afresh, read with ``ls_sop``
+     - start the port's statistics afresh, read with ``ls_valid`` and ``ls_sop``
    * - ``ls_data``
      - in
      - 512
@@ -165,7 +165,7 @@ A beat with ``ls_valid`` and ``ls_sop`` high starts a new burst when both hold:
 * ``ls_nsc`` lies in 12 to 816,
 * the port has no burst outstanding, which means that no earlier accepted burst of that port is still waiting for its credit.
 
-Otherwise the burst is rejected (see Protocol errors). A beat with ``ls_valid`` high and ``ls_sop`` low outside an accepted burst is discarded without any flag. This is the normal case after a reset, when beats are discarded until the next ``ls_sop``.
+Otherwise the burst is rejected (see Protocol errors). A header at edge ``W``, where the outstanding burst's credit leaves (see Statistics update in a compute reset), is rejected as ``busy``, and the port is free from ``W + 1``. A beat with ``ls_valid`` high and ``ls_sop`` low outside an accepted burst is discarded without any flag. This is the normal case after a reset, when beats are discarded until the next ``ls_sop``.
 
 Estimates
 ~~~~~~~~~
@@ -243,7 +243,7 @@ The row ``{S'R, S'Ci, S'Cr, S'P, 0, set}`` is then written and the port gets his
 Credits
 ~~~~~~~
 
-A completed burst's credit is returned with ``ls_credit_valid`` high for one cycle and ``ls_credit_port`` set to its port, after its statistics row, with the new set, has been written. The credit leaves no later than 64 cycles after the burst's last estimate on ``est_*``. At most one credit leaves a cycle. Rejected and cut bursts return no credit. ``ls_credit_port`` is held at its last value while ``ls_credit_valid`` is low, and is 0 after a compute reset.
+A completed burst's credit is returned with ``ls_credit_valid`` high for one cycle and ``ls_credit_port`` set to its port, after its statistics row, with the new set, has been written. For a stream without protocol errors the credit leaves no later than 64 cycles after the burst's last estimate on ``est_*``. Each header of a rejected or cut burst that meets the update delays the credit by one edge more (see Statistics update in a compute reset). At most one credit leaves a cycle. Rejected and cut bursts return no credit. ``ls_credit_port`` is held at its last value while ``ls_credit_valid`` is low, and is 0 after a compute reset.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
@@ -260,7 +260,7 @@ Each error sets its sticky flag in ``STATUS`` and records the port in ``STATUS.p
      - ``ls_valid`` low inside an accepted burst
      - The burst is cut. Its beats already taken leave as estimates, and those whose windows reach beyond the cut have undefined data. Beats are discarded until the next ``ls_sop``.
    * - ``sop``
-     - ``ls_sop`` inside an accepted burst, before its last beat
+     - ``ls_valid`` and ``ls_sop`` high inside an accepted burst, before its last beat
      - The burst is cut as for ``gap``. The new header is then judged as any other.
    * - ``nsc``
      - ``ls_nsc`` outside 12 to 816 at a header
@@ -282,9 +282,7 @@ Resets
 * bursts in flight are abandoned, give no further estimates and return no credit, and an update in progress is abandoned before its write (see Statistics update in a compute reset);
 * every port loses its history and is no longer outstanding;
 * the registers return to their reset values and the AHB staging registers are emptied;
-* AHB accesses to the block end with an ERROR response, until the AHB port has seen the release as given below.
-
-The AHB port sees the release of ``rst_n`` through the compute domain. Let ``clk`` edge ``r`` be the first rising edge after ``rst_n`` is released at the pin. The port sees the release at the second rising ``hclk`` edge after ``clk`` edge ``r + 4``. A transfer whose address phase is sampled at that ``hclk`` edge or later is served as usual. One whose address phase is sampled after the release but before that edge still ends with ERROR, even when its data phase lasts beyond the edge. As for clearing ``STATUS`` (see Protocol errors), this assumes that no ``clk`` edge coincides with an ``hclk`` edge.
+* AHB accesses to the block end with an ERROR response and have no effect, until the AHB port has seen the release (see AHB accesses in a compute reset).
 
 The memories keep their contents, so the coefficient sets survive a compute reset. The registers do not, and ``CONTROL.enable`` returns to 0, so software must load the registers again and set ``enable`` before the stream resumes. ``ls_ready`` rises once the tiles and the sequencer have left reset and ``enable`` is 1. ``ls_ready`` rises no later than 3 ``clk`` cycles after the ``hclk`` edge at which the OKAY response of the write that sets ``enable`` is sampled. A beat with ``ls_sop`` in the first cycle that ``ls_ready`` is high is accepted.
 
@@ -320,7 +318,7 @@ For a synchronous reset ``E1`` is exact. For an asynchronous fall of ``rst_n``, 
 Statistics update in a compute reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Let edge ``t`` be the edge at which the input port register captures the last beat of a completed burst. Its update writes the port's row at edge ``W``, and the credit leaves at the same edge, so ``ls_credit_valid`` is high from ``W`` until ``W + 1``. ``W`` is ``t + 55``. A header in the input port register at edge ``t + 24`` or ``t + 54`` meets the update's row read or its write in the statistics memory and moves ``W`` one edge later (see Where requests meet).
+Let edge ``t`` be the edge at which the input port register captures the last beat of a completed burst. Its update writes the port's row at edge ``W``, and the credit leaves at the same edge, so ``ls_credit_valid`` is high from ``W`` until ``W + 1``. ``W`` is ``t + 55`` when no header meets the update. A header in the input port register at edge ``t + 24`` meets the update's row read in the statistics memory, and one at edge ``W - 1`` meets its write. The header read goes first (see Where requests meet), and each header that meets the read or the write moves ``W`` one edge later. ``L`` headers on consecutive edges from ``t + 24`` therefore give ``W = t + 55 + L``. A stream that keeps the protocol sends headers at least 48 cycles apart, so it delays the credit by one edge at most.
 
 A compute reset abandons the update or lets it finish according to its edge ``E3`` (see Estimate outputs in a compute reset):
 
@@ -340,41 +338,34 @@ A compute reset abandons the update or lets it finish according to its edge ``E3
      - written with the update
      - returned at ``W``
 
-With no header at edges ``t + 24`` and ``t + 54``, a reset with ``E1`` at ``t + 52`` or earlier therefore leaves the row unwritten, ``E1 = t + 53`` writes the row and returns no credit, and ``E1`` at ``t + 54`` or later returns the credit at ``t + 55`` before the reset acts. The estimates of the burst can all have left by then, because the last one stands at ``t + 16``. A burst whose last estimate is abandoned by the reset has no update at all.
+With no header meeting the update, a reset with ``E1`` at ``t + 52`` or earlier therefore leaves the row unwritten, ``E1 = t + 53`` writes the row and returns no credit, and ``E1`` at ``t + 54`` or later returns the credit at ``t + 55`` before the reset acts. The estimates of the burst can all have left by then, because the last one stands at ``t + 16``. A burst whose last estimate is abandoned by the reset has no update at all.
 
 The receiver can tell the outcome from the credit in every case but one. If the credit leaves before ``E3``, the row holds the update. If ``E3`` is before ``t + 55``, the row holds its old value. If ``E3`` is ``t + 55`` or later and no credit left before it, either value may be found in the row. For a reset whose fall is asynchronous, ``E1`` is exact only to within one edge (see Estimate outputs in a compute reset), so either value may also be found when ``E3`` is one edge before ``W``.
 
 Every port loses its history in the reset whatever the outcome, so the next burst of the port starts afresh and the row is seen only by an AHB read.
 
-Short resets
-~~~~~~~~~~~~
+AHB accesses in a compute reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A reset of ``n`` edges is one in which the synchronizer samples ``rst_n`` low at ``n`` consecutive rising edges, ``E1`` to ``En``. The tiles take the compute reset two edges after the rest of the domain, so that their first edge in reset is ``E5``. After a reset of one or two edges the rest of the domain has left reset while the tiles still run from their state before it, and the statistics path takes the statistics that the tiles send in that time. The statistics path can then be left out of step in these cases:
+Every transfer either ends with OKAY and has its whole effect, a read returning the word of its own address, or ends with ERROR and has no effect on any register, staging register, read latch, memory row or port history. The compute domain answers every request that reaches it, with an ERROR while it is in reset and until the port has seen the release, so a reset never parts a request from its answer.
 
-.. list-table::
-   :header-rows: 1
+The port learns of every reset that meets the minimum of Estimate outputs in a compute reset, for any ``hclk`` of 500 MHz or slower. It does so at ``hclk`` edge ``Ha``, the second rising ``hclk`` edge after ``clk`` edge ``E1 + 3``. A transfer whose address phase is sampled at ``Ha`` or later ends with ERROR until the port sees the release. A transfer whose address phase is sampled before ``Ha`` can end either way.
 
-   * - Reset
-     - When
-   * - one edge
-     - at power-up, or with ``E1`` from ``t + 15`` to ``t + 19`` after the last beat ``t`` of a completed burst
-   * - two edges
-     - at power-up, or with ``E1`` from ``t + 15`` to ``t + 18`` after the last beat ``t`` of a completed burst
+The port sees the release at the second rising ``hclk`` edge after ``clk`` edge ``R``, and a transfer whose address phase is sampled at that ``hclk`` edge or later is served as usual. Let ``clk`` edge ``r`` be the first rising edge after ``rst_n`` is released at the pin. ``R`` is the latest of these edges:
 
-At power-up the tiles may hold any state. After a completed burst they send its statistics from edge ``t + 18`` to ``t + 21``.
+* ``r + 4``;
+* the third rising ``clk`` edge after ``hclk`` edge ``Ha + 1``;
+* when a transfer is in its data phase at ``Ha``, the third rising ``clk`` edge after the ``hclk`` edge at which its response begins (``hreadyout`` rises for OKAY, ``hresp`` for ERROR);
+* while ``hresetn`` is low the port does not answer the compute domain, so at power-up also the third rising ``clk`` edge after the first ``hclk`` edge that samples ``hresetn`` high.
 
-While the statistics path is out of step, every update writes a row whose fields and set are undefined, and gives the port history as usual. A later burst of such a port with ``ls_init`` low then uses an undefined set, so its estimates are undefined too. A burst started afresh uses ``DEFAULT_SET`` and its estimates are as usual. Each completed burst still returns exactly one credit, after its row has been written and within the bound of Credits, but it can leave up to two edges before ``W``. Everything else that the reset does is as without the short reset, including the estimate outputs, ``ls_ready``, the history and the registers.
-
-The statistics path is in step again after the next compute reset that is not itself one of these cases, such as any reset of three edges or more. Rows written while it was out of step stay undefined until an update started afresh or an AHB write writes them again. An AHB read returns what the row holds.
-
-The minimum reset at power-up is therefore three edges. ``rst_n`` must be low across at least four rising ``clk`` edges, or across three when it is driven synchronously to ``clk``, because the release can meet the setup or hold window of the last edge. After power-up the minimum of Estimate outputs in a compute reset holds for every other result of a reset, and a reset of one or two edges leaves the statistics in step as long as it keeps clear of the edges in the table.
+After a reset of 12 edges or more at an ``hclk`` of 500 MHz, ``R`` is ``r + 4``. As for clearing ``STATUS`` (see Protocol errors), these edge counts assume that no ``clk`` edge coincides with an ``hclk`` edge.
 
 AHB-Lite port
 -------------
 
 The port is an AHB-Lite subordinate with a 32-bit data bus. A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are high at an ``hclk`` edge (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY. Only word transfers are supported. A transfer with ``hsize`` other than 2, an address that is not word aligned, or an address outside the map gets a two-cycle ERROR response. Writes to read-only bits are ignored.
 
-Every taken transfer crosses to the compute domain. ``hreadyout`` is low in the data phase until the access is done there, and the transfer then ends with OKAY (with ``hrdata`` for a read) or ERROR. An access waits for a free memory cycle, so its number of wait states is not fixed. Outside the resets, and when the stream and the statistics update leave the memories free, a transfer ends no later than 5 ``hclk`` cycles plus 6 ``clk`` cycles after the ``hclk`` edge of its address phase, and no later than 6 ``hclk`` cycles plus 9 ``clk`` cycles after the edge at which the previous transfer ended. A transfer ends at the first ``hclk`` edge at which ``hreadyout`` is sampled high. Both bounds allow a whole cycle of the receiving clock at each crossing between the clocks, so they hold for any phase between ``clk`` and ``hclk``.
+Every taken transfer crosses to the compute domain. ``hreadyout`` is low in the data phase until the access is done there, and the transfer then ends with OKAY (with ``hrdata`` for a read) or ERROR. An access waits for a free memory cycle, so its number of wait states is not fixed. Outside the resets, and when the stream and the statistics update leave the memories free, a transfer ends no later than the later of two bounds: 5 ``hclk`` cycles plus 6 ``clk`` cycles after the ``hclk`` edge of its address phase, and 6 ``hclk`` cycles plus 9 ``clk`` cycles after the edge at which the previous transfer ended. A transfer that ends with ERROR can take one ``hclk`` cycle more. A transfer ends at the first ``hclk`` edge at which ``hreadyout`` is sampled high. The bounds allow a whole cycle of the receiving clock at each crossing between the clocks, so they hold for any phase between ``clk`` and ``hclk``.
 
 Register map
 ~~~~~~~~~~~~
@@ -464,7 +455,7 @@ The memories have no byte or bit write mask, so a row is written whole. Writes o
 
 A read of word 0 reads the whole row from the memory and latches it. A read of another word returns the latch if it holds that row, and otherwise reads and latches the row afresh. Reading a row from word 0 upwards therefore gives one consistent row. The latch is a snapshot: a later write of the row, by the AHB port or by an update, does not change it.
 
-The coefficient memories share one 64-bit staging register, and the statistics memory has one of 128 bits. Words of a statistics row may be staged in any order. A last word that is rejected with ERROR leaves the staged words in place. Staged words are dropped only when a word other than the last of another row is written, and by either reset. Bit 7 of a statistics row is stored as the AHB port writes it, and an update writes it as 0.
+The coefficient memories share one 64-bit staging register, and the statistics memory has one of 128 bits. The coefficient memories share one read latch and the statistics memory has its own. Either reset empties both. Words of a statistics row may be staged in any order. A last word that is rejected with ERROR leaves the staged words in place. Staged words are dropped only when a word other than the last of another row is written, and by either reset. Bit 7 of a statistics row is stored as the AHB port writes it, and an update writes it as 0.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -485,7 +476,7 @@ Where requests meet
    * - statistics update and AHB access on one statistics memory cycle
      - the update goes first
    * - AHB read or write of a row whose port has an update in flight (from the cycle after the burst's last beat to the update's write)
-     - the AHB access waits until the update's write is done, so a read returns the updated row and a write lands after it. An AHB write that is done before the burst's last beat is the row that the update averages
+     - the AHB access waits until the update's write is done, so a read returns the updated row and a write lands after it. An AHB write that is done before the burst's last beat is the row that the update averages. For a write whose address phase comes before the burst's last beat and which ends after it, either order can occur
    * - header of a port with a burst outstanding
      - rejected as ``busy``, so a header never reads a row under update
    * - two AHB accesses

@@ -75,6 +75,71 @@ Units
 
 The tap count is the package constant ``che_pkg::TAPS`` (5). The tile takes it as the default of its parameter ``TAPS`` (3 to 5), and the top uses it for the window variant, so the two agree.
 
+Tile ports
+~~~~~~~~~~
+
+Every port of ``che_tile`` is registered inside the tile. Edges are the top's pipeline edges of the Pipeline section, so the tile's input register takes a beat at edge 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - compute clock
+   * - ``rst_n``
+     - in
+     - 1
+     - the tile's reset, from its region's copy of the tile reset, two edges after the rest of the compute domain
+   * - ``lane_valid``
+     - in
+     - 1
+     - beat valid. The input register takes ``lane_valid``, ``lane_sop``, ``lane_first``, ``lane_last``, ``lane_variant`` and ``lane_data`` together and ignores them while ``lane_valid`` is low
+   * - ``lane_sop``
+     - in
+     - 1
+     - first beat of a burst
+   * - ``lane_first``
+     - in
+     - 1
+     - first beat of a sweep (``k`` = 0)
+   * - ``lane_last``
+     - in
+     - 1
+     - last beat of a completed burst only, so a cut burst has none
+   * - ``lane_variant``
+     - in
+     - 3
+     - the beat's window variant ``v``
+   * - ``lane_data``
+     - in
+     - 32
+     - the beat's sample, I in bits 31:16 and Q in bits 15:0
+   * - ``coef_data``
+     - in
+     - 60
+     - taps 0 to 4 of the word of the beat's variant, 12 bits each from bit 0, taken 4 edges after the beat (edge 6); taps from ``TAPS`` up are unused
+   * - ``est_data``
+     - out
+     - 32
+     - the beat's estimate, 12 edges after the beat is taken (edge 14)
+   * - ``st_valid``
+     - out
+     - 1
+     - after a beat with ``lane_last``, high for four edges from the 16th edge after that beat; a cut burst sends none
+   * - ``st_data``
+     - out
+     - 32
+     - ``P``, ``Cr``, ``Ci`` and ``R`` of the tile's lane on those four edges in that order, each a 32-bit two's complement sum
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, out
+     - 1, 4, 4
+     - the tile's four scan chains
+
 Pipeline
 --------
 
@@ -334,6 +399,52 @@ The change is made as an ECO on the routed top of release 1.3. The sources of re
      - under 1 mW
      - one more gate for each output bit, toggling with the data, against 172 mW
 
-The reference model's trace of short resets showed that a reset of one or two edges can leave the statistics path out of step, because the tiles take the compute reset two edges after the rest of the domain and the statistics reduction counts the beats that they still send (Loment-CHE interface, Short resets). The ECO leaves that path as it is, and the interface document states the outcome and a power-up minimum of three edges. Clearing the count with the tiles' reset would need a change in ``che_reduce`` beyond the 512 gates.
-
 The ECO has its own sign-off configuration with the top's limits unchanged. Its ``[frozen]`` table keeps the ports, pins, pin order, outline, clock tree and placement of the release 1.3 database, and its goals hold the figures above.
+
+Functional ECO 2
+----------------
+
+Release 1.5 mends the AHB crossing and the statistics path around a short compute reset, so that every reset that meets the minimum behaves as the interface document gives (Resets, AHB accesses in a compute reset).
+
+The crossing is a four-phase handshake of ``req`` and ``ack``, with ``armed`` from the compute domain telling the port that requests are served. In release 1.4 the port dropped a request and ended its transfer with ERROR as soon as its synchronized ``armed`` was low, while the compute side could already have left a short reset, armed again and taken the request. The ECO makes three changes:
+
+* The port never drops a request. A transfer in its data phase waits for its acknowledge, and ``req`` falls only on the acknowledge. While the port sees ``armed`` low it ends new transfers with ERROR without a request.
+* The compute side answers every request. ``reset_seen`` is set by the reset and cleared when the domain arms again, and while ``armed`` is low or ``reset_seen`` is set the domain takes no request and answers each with ``ack`` and ``ack_error``. A memory access done at the first edge of the reset is still acknowledged as done, and the write enables of the memories are held off for bus writes from that edge, so no refused write reaches a row. The update's write to the statistics memory is not held off.
+* The port hands every reset back. A new ``hclk`` register ``fence`` is high while the port sees ``armed`` low and ``hresetn`` is high, and reaches the compute domain through a two-flop synchronizer. ``armed`` no longer has a reset. After a reset it falls once ``fence`` is low, so a rise that the port has not yet seen is never cut short, and it rises again once ``fence`` is high and no request is up. ``armed`` therefore stays low until the port has seen it low, at any ``hclk`` phase and period.
+
+The tiles take the compute reset two edges after ``che_reduce``, which counted the statistics beats that they sent in between. A new register ``taking`` is cleared by the reset and set at the last edge of the tiles' reset, seen as the tiles' reset still low after the root of their reset tree has been released. The root rules out a low that the tile reset registers hold from before a one-edge reset at power-up. Beats count only while ``taking`` is high.
+
+The change is made as an ECO on the database of Functional ECO 1, as that ECO was made on release 1.3. The patches of ``eco/eco2`` go on top of those of ``eco/eco1`` in a copy of the sources. The ECO stage finds each cell by query, rewires the D inputs of the changed registers through new gates that keep the old logic as one input where the function allows, and adds the five registers next to a neighbour whose clock, scan enable and chain position they take. The beat mask joins the compute reset on the input of the gate that gathers the tiles' valid lines, because the path from the tiles has only a few picoseconds of slack. Every start cell stays locked in legalization, the changed nets are routed incrementally, and hold on the new paths is checked on the extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+     - Derivation
+   * - registers
+     - 5
+     - ``fence`` in the port, the two flops of its synchronizer, ``reset_seen`` and ``taking``
+   * - gates
+     - up to 60
+     - about 25 for the port's request and transfer states and the compute side's ``armed``, ``ack``, ``ack_error`` and ``decoding``, 5 for the memory write enables, about 10 for ``reset_seen`` and the synchronizer, and about 8 for ``taking`` and the beat mask
+   * - cells for the new paths
+     - up to 15
+     - hold cells on the new ends, and repeaters for the long run from the tile reset root to ``che_reduce``
+   * - cells added
+     - 80 at most
+     - the three rows above
+   * - cells moved or removed
+     - 0
+     - every start cell is locked, and each changed register keeps its old logic as an input, so no start cell is left without loads
+   * - nets routed again
+     - 150 at most
+     - about 100 nets at the new cells, and half as many again for neighbours' wires that the router moves
+   * - timing
+     - one cycle
+     - the new paths run between registers of the east column, and the beat mask is off the path from the tiles
+   * - power and area
+     - under 0.1 mW, under 10 um2
+     - five registers and about 50 small gates that switch only around resets and bus transfers
+
+The ECO has its own sign-off configuration with the top's limits unchanged. Its ``[frozen]`` table keeps the ports, pins, pin order, outline and placement of the database of Functional ECO 1. The clock tree keeps its cells and places, but the five registers join its leaf nets as new sinks, so it is not among the kept items.
