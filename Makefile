@@ -143,27 +143,32 @@ ci-flow: place-tile
 include flow/checks.mk
 include flow/eco/eco1.mk
 include flow/eco/eco1_layout.mk
+include flow/eco/eco2.mk
+include flow/eco/eco2_layout.mk
 include flow/handoff/handoff.mk
 
 # function checks by the sign-off command, each in its own folder; coverage and mutants
 # are taken over both levels by the top's bench
-.PHONY: function-top function-eco1 function-tile ci tools-present simulate-top test-taps reset-check
+.PHONY: function-top function-eco1 function-eco2 function-tile ci tools-present simulate-top test-taps reset-check
 function-top:
 	signoff run signoff/che_top.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/function_top
 
 function-eco1: eco1-sources
 	signoff run signoff/che_top_eco1.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function_eco1
 
+function-eco2: eco2-sources
+	signoff run signoff/che_top_eco2.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/function_eco2
+
 function-tile:
 	signoff run signoff/che_tile.toml -j $(THREADS) --only lock,design,bench --out build/ci/function_tile
 
 # continuous integration, the test command; the function checks of the top, the longest
 # step, run beside the others
-CI_STEPS := function-top function-eco1 function-tile simulate-top simulate-eco1 test-taps reset-check reset-check-eco1 test-tile-checks test-top-checks ci-flow \
+CI_STEPS := function-top function-eco2 function-tile simulate-top simulate-eco2 test-taps reset-check reset-check-eco2 test-tile-checks test-top-checks ci-flow \
   $(addprefix check-tile-,$(TILE_CHECKS)) equivalence-tile views-tile test-view-merge test-handoff-checks early-tile own-checks-tile \
   place-top checks-top check-top-register_fanout check-top-slvt_share early-top check-reset-netlist test-own-checks
 ci:
-	scripts/run_steps.sh --background function-top --background function-eco1 $(filter-out function-top function-eco1,$(CI_STEPS))
+	scripts/run_steps.sh --background function-top --background function-eco2 $(filter-out function-top function-eco2,$(CI_STEPS))
 
 tools-present:
 	for tool in signoff verilator openroad klayout python3 tclsh $(SYNTH) $(PNR) $(EQCHECK) $(SIM); do \
@@ -196,13 +201,15 @@ $(SIM_DIR)/reset_check.log: $(TOP_RTL) tb/che_reset_check_tb.f tb/che_reset_chec
 .PHONY: release-runs
 release-runs:
 	signoff run signoff/che_tile.toml -j $(THREADS) --release --out build/signoff/che_tile
-	signoff run signoff/che_top_eco1.toml -j $(THREADS) --release --out build/signoff/che_top_eco1_release
+	signoff run signoff/che_top_eco2.toml -j $(THREADS) --release --out build/signoff/che_top_eco2_release
 
-# every level from the sources to GDS, release 1.3 and then its ECO, judged by the sign-off
-# command and by the own checks on the ECO database; every step runs, and the target fails
-# if any of them failed. The top of release 1.3 is judged too with SIGNOFF_TOP=1.
+# every level from the sources to GDS: release 1.3, the database of its first ECO and the
+# second ECO on that, judged by the sign-off command and by the own checks on the database of
+# ECO 2; every step runs, and the target fails if any of them failed. ECO 1 is judged too with
+# SIGNOFF_ECO1=1, and the top of release 1.3 with SIGNOFF_TOP=1.
 # (SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv)
 SIGNOFF_ARGS ?=
+SIGNOFF_ECO1 ?=
 SIGNOFF_TOP ?=
 .PHONY: signoff
 signoff:
@@ -210,9 +217,15 @@ signoff:
 	$(MAKE) gds-tile views-tile || status=1; \
 	signoff run signoff/che_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/che_tile || status=1; \
 	$(MAKE) gds-top timing-final-top || status=1; \
-	$(MAKE) eco1-sources synth-eco1 eco1-layout eco1-gds eco1-timing eco1-image || status=1; \
-	$(MAKE) -k checks-routed-eco1 own-checks-tile own-checks-eco1 simulate-eco1 reset-check-eco1 test-taps-eco1 test-own-checks-eco1 || status=1; \
-	signoff run signoff/che_top_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/che_top_eco1 || status=1; \
+	$(MAKE) eco1-sources eco1-layout || status=1; \
+	$(MAKE) eco2-sources synth-eco2 eco2-layout eco2-gds eco2-timing eco2-image || status=1; \
+	$(MAKE) -k checks-routed-eco2 own-checks-tile own-checks-eco2 simulate-eco2 reset-check-eco2 test-taps-eco2 test-own-checks-eco2 || status=1; \
+	signoff run signoff/che_top_eco2.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/che_top_eco2 || status=1; \
+	if [ -n "$(SIGNOFF_ECO1)" ]; then \
+	  $(MAKE) synth-eco1 eco1-gds eco1-timing eco1-image || status=1; \
+	  $(MAKE) -k checks-routed-eco1 own-checks-eco1 simulate-eco1 reset-check-eco1 test-taps-eco1 test-own-checks-eco1 || status=1; \
+	  signoff run signoff/che_top_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/che_top_eco1 || status=1; \
+	fi; \
 	if [ -n "$(SIGNOFF_TOP)" ]; then \
 	  $(MAKE) -k checks-routed own-checks-top image-routed-top || status=1; \
 	  signoff run signoff/che_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/che_top || status=1; \

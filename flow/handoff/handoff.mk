@@ -1,8 +1,9 @@
 # hand-off views of both levels, read back in the timer and the placer, and the top's models
 # against its routed layout
 export HANDOFF ?= build/handoff
-# the top that ships: the database of Functional ECO 1 on the routed top of release 1.3
-HANDOFF_LAYOUT ?= $(ECO1)
+# the top that ships: the database of Functional ECO 2, made from that of Functional ECO 1
+# on the routed top of release 1.3
+HANDOFF_LAYOUT ?= $(ECO2)
 HANDOFF_TILE := $(HANDOFF)/che_tile
 HANDOFF_TOP := $(HANDOFF)/che_top
 HANDOFF_CASES := func_ss func_ff shift_ss shift_ff
@@ -25,7 +26,7 @@ input = $(HANDOFF)/inputs/$(subst /,_,$(1))
 .PHONY: handoff handoff-views test-handoff-checks
 handoff:
 	$(MAKE) --no-print-directory gds-tile views-tile gds-top timing-final-top
-	$(MAKE) --no-print-directory eco1-sources synth-eco1 eco1-layout eco1-gds eco1-timing
+	$(MAKE) --no-print-directory eco1-sources eco1-layout eco2-sources synth-eco2 eco2-layout eco2-gds eco2-timing
 	mkdir -p $(HANDOFF)/inputs
 	for file in $(HANDOFF_INPUTS); do \
 	  test -f $$file || { echo "no $$file to make the views from"; exit 1; }; \
