@@ -141,9 +141,44 @@ The plan's section on Functional ECO 1 (``est_data`` cleared by a compute reset)
      - ``rst_n`` falls 10 ps before ``clk`` edge 1 and rises 10 ps after it. The synchronizer's first stage has no asynchronous clear and can settle at 1, so ``compute_rst_n`` never falls, ``est_data`` keeps its last estimate and the compute domain is not reset. If the fall alone meets edge 1, the clear comes one edge later. The plan had promised a reset of any length, one edge included.
      - moderate
      - The interface document states the minimum reset: ``rst_n`` low across at least two rising ``clk`` edges, or driven synchronously to ``clk``, where one edge is enough. The clearing edge is ``E3``, the third edge counting the first that samples the low, exact to within one edge for an asynchronous fall.
-     - bench runs ``test=reset_stream+rst_n_release+reset_lengths`` (resets of one edge driven synchronously, two, twelve and thirteen cycles, in mid-burst and idle, ``est_data`` checked every cycle), ``test=short_powerup+...`` with one and two edges of power-up reset, in four states too (``make simulate-eco1``), where on the routed netlist they hang (listed in ``signoff/pending``); four-state reset check (``make reset-check-eco1``), which fails on the netlist of release 1.3 (``make test-own-checks-eco1``)
+     - bench runs ``test=reset_stream+rst_n_release+reset_lengths`` (resets of one edge driven synchronously, two, twelve and thirteen cycles, in mid-burst and idle, ``est_data`` checked every cycle), ``test=short_powerup+...`` with one and two edges of power-up reset, in four states too (``make simulate-eco2``), which pass on the routed netlist of Functional ECO 2; four-state reset check (``make reset-check-eco1``), which fails on the netlist of release 1.3 (``make test-own-checks-eco1``)
    * - E2
      - 512 sinks at 24 each need 22 leaf buffers, and the 650 um run from the east column to the west end of the north strip needs 11 to 22 repeaters, against the plan's 25 buffers in all.
      - minor
      - The budget is 33 to 44 reset buffers, and the ECO's goal on the cells added allows for them.
      - run r18: 545 cells added (512 gates, 33 reset buffers), against the goal of 580 in ``signoff/che_top_eco1.toml``
+
+Functional ECO 2
+----------------
+
+The plan's section on Functional ECO 2 (the AHB crossing and the statistics path around a short compute reset) was checked against the interface document, the patched RTL and the ECO database. The check worked a reset that cuts the ``armed`` handshake, a fabric reset during it, a one-edge power-up reset from the unknown state, the memory cycle at the reset's first edge and the timing of the tiles' valid lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E3
+     - A second reset comes after the compute side has armed again but before the port has seen ``armed`` high. If ``armed`` fell at once and waited for ``fence`` to fall and rise, a port that never saw the short rise would keep ``fence`` high and both sides would wait for ever. If it armed again on the old ``fence``, the port could miss the second reset.
+     - serious
+     - ``armed`` and ``reset_seen`` have no reset. After a reset ``armed`` stays high until ``fence`` falls, so the port always sees the rise, and only then falls and waits for a new ``fence``. The domain serves no request while ``reset_seen`` is set.
+     - not simulated; the bench has no case of a second reset before the port has seen the first release, and the case rests on the reasoning above
+   * - E4
+     - After a one-edge reset at power-up, the tile reset registers can hold a low from before the reset, so ``taking`` could be set one edge early and the reduction could take a beat from a tile that is not yet in reset.
+     - moderate
+     - ``taking`` is set only while the tiles' reset is low after the root of their reset tree has been released, which cannot come from before the reset.
+     - bench run ``test=short_powerup+...`` with one edge of power-up reset, on the RTL and in four states on the routed netlist (``make own-checks-eco2``), with the rows read exactly
+   * - E5
+     - A bus write whose memory cycle falls at the reset's first edge writes its row, while the reset clears the request and the transfer is refused with ERROR.
+     - moderate
+     - The write enables of the memories are held off for bus writes from the first edge of the reset. A memory cycle one edge earlier is acknowledged as done at that edge.
+     - bench test ``refused_writes``, whose sweep of a lone last word fails on a copy of the RTL without the hold-off
+   * - E6
+     - A mask on the tiles' joined valid lines lengthens a path from the tiles that has about 7 ps of slack; the first ECO trial placed it there and lost 152 ps.
+     - moderate
+     - The mask joins the compute reset on the reset input of the gate that gathers the valid lines, off the path from the tiles.
+     - ECO stage log (``build/eco2/logs/1_gates.log``) and sign-off timing of run r20
