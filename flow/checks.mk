@@ -93,7 +93,7 @@ check-scan-shift-top: SIM_DIR := $(CHECKS)/sim
 check-scan-shift-top: $(CHECKS)/models/cells.v
 	$(call trace_chains,tile,$(TILE_STITCHED))
 	$(call trace_chains,top,$(TOP_STITCHED),$(CHECKS)/tile/scan_chains.txt,$(TOP_MACRO_VIEWS))
-	$(if $(TOP_CHAIN_LISTING),,@echo "note: the top is not stitched yet: the tiles' $(TOP_SCAN_CHAINS) chains only")
+	$(if $(filter 64,$(TOP_SCAN_CHAINS)),@echo "note: the top is not stitched yet: the tiles' $(TOP_SCAN_CHAINS) chains only")
 	$(call scan_shift,top,che_top,$(TILE_NETLIST) $(TOP_NETLIST),$(CHECKS)/top/scan_chains.txt $(TOP_CHAIN_LISTING),clk$(comma)hclk,$(TOP_SCAN_CHAINS))
 
 # the reset check of the rtl on the top's netlist with the tiles' netlist, with AHB transfers after each reset

@@ -50,9 +50,12 @@ $(ECO2)/sim/taps.log: $(ECO2_SRC)/patched
 	$(call simulate,$(ECO2_SRC)/tb/che_tile_taps_tb.f,che_tile_taps_tb,$@,)
 
 # own checks on the ECO database, with the patched bench for the netlist runs; the placement
-# checks of the routed tile go with those of the ECO
+# checks of the routed tile go with those of the ECO. The ECO puts five registers into the
+# top's chains, so the chains are traced on its own database and the stitch stage's listing
+# of release 1.3 is not read.
 ECO2_CHECKS ?= build/checks_eco2
 ECO2_CHECK_VARS = CHECKS=$(ECO2_CHECKS) TOP_NETLIST=$(ECO2)/6_final.v TOP_SPEF=$(ECO2)/6_final.spef TOP_REPORTS=$(ECO2)/reports \
+  TOP_STITCHED=$(ECO2)/6_final.def TOP_CHAIN_LISTING= TOP_SCAN_CHAINS=72 \
   NETLIST_DESIGN=designs/che_top_eco2.json NETLIST_RESET_LIST=$(ECO2_SRC)/tb/che_reset_check_netlist.f \
   NETLIST_BENCH="$(ECO2_SRC)/model/che_model.sv $(ECO2_SRC)/tb/che_bench_pkg.sv $(ECO2_SRC)/tb/che_top_tb.sv"
 .PHONY: own-checks-eco2 checks-routed-eco2 test-own-checks-eco2
