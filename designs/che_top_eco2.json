@@ -66,13 +66,13 @@
       "+test=short_powerup+reset_ahb+hresetn_release +powerup_edges=2",
       "+test=ahb_traffic+update_resets+refused_writes+release_reads+release_edge",
       "+test=min_bursts+reset_pulses+near_ties+cancel_ties+access_times+refused_writes+release_reads+release_edge +hclk_phase_ns=0.75",
-      "+test=full_scale+release_window +hclk_phase_ns=0.45",
+      "+test=full_scale+release_window +hclk_phase_ns=0.45 +hclk_ns=10",
       "+test=short_powerup+default_set+threshold_writes+reset_writes+access_times +hclk_phase_ns=1.15 +powerup_edges=1",
       "+test=errors+error_pairs+ready_enable+nsc_cut+status_clear+refused_writes+release_reads+release_edge +hclk_phase_ns=1.55",
       "+test=ports+release_window +hclk_phase_ns=0.55",
       "+test=random+snr_select+short_average +seed=1",
       "+test=random+release_window+refused_writes+release_reads+release_edge +seed=2 +hclk_ns=4.1",
-      "+test=random+release_window+refused_writes+release_edge +seed=3 +hclk_ns=3.1"
+      "+test=random+release_window+refused_writes+release_edge+close_resets +seed=3 +hclk_ns=3.1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -349,7 +349,7 @@ AHB accesses in a compute reset
 
 Every transfer either ends with OKAY and has its whole effect, a read returning the word of its own address, or ends with ERROR and has no effect on any register, staging register, read latch, memory row or port history. The compute domain answers every request that reaches it, with an ERROR while it is in reset and until the port has seen the release, so a reset never parts a request from its answer.
 
-The port learns of every reset that meets the minimum of Estimate outputs in a compute reset, for any ``hclk`` of 500 MHz or slower. It does so at ``hclk`` edge ``Ha``, the second rising ``hclk`` edge after ``clk`` edge ``E1 + 3``. A transfer whose address phase is sampled at ``Ha`` or later ends with ERROR until the port sees the release. A transfer whose address phase is sampled before ``Ha`` can end either way.
+The port learns of every reset that meets the minimum of Estimate outputs in a compute reset, for any ``hclk`` of 500 MHz or slower. It does so at ``hclk`` edge ``Ha``, the second rising ``hclk`` edge after ``clk`` edge ``E1 + 3``. The compute domain holds its side of the handshake until the port has answered the release of the reset before, so when the port saw that release at ``hclk`` edge ``P``, ``Ha`` is no earlier than the second rising ``hclk`` edge after the third rising ``clk`` edge after ``hclk`` edge ``P + 1``. A transfer whose address phase is sampled at ``Ha`` or later ends with ERROR until the port sees the release. A transfer whose address phase is sampled before ``Ha`` can end either way.
 
 The port sees the release at the second rising ``hclk`` edge after ``clk`` edge ``R``, and a transfer whose address phase is sampled at that ``hclk`` edge or later is served as usual. Let ``clk`` edge ``r`` be the first rising edge after ``rst_n`` is released at the pin. ``R`` is the latest of these edges:
 
@@ -358,7 +358,7 @@ The port sees the release at the second rising ``hclk`` edge after ``clk`` edge 
 * when a transfer is in its data phase at ``Ha``, the third rising ``clk`` edge after the ``hclk`` edge at which its response begins (``hreadyout`` rises for OKAY, ``hresp`` for ERROR);
 * while ``hresetn`` is low the port does not answer the compute domain, so at power-up also the third rising ``clk`` edge after the first ``hclk`` edge that samples ``hresetn`` high.
 
-After a reset of 12 edges or more at an ``hclk`` of 500 MHz, ``R`` is ``r + 4``. As for clearing ``STATUS`` (see Protocol errors), these edge counts assume that no ``clk`` edge coincides with an ``hclk`` edge.
+After a reset of 12 edges or more at an ``hclk`` of 500 MHz, ``R`` is ``r + 4``. When the next reset's ``E1`` comes at ``R - 1`` or later, the port still sees this release at its edge, and the next reset's ``Ha`` follows from it as above. The transfers from that edge on then end by the rules of the next reset, so those before its ``Ha`` can end either way. When the next reset's ``E1`` comes at ``R - 2`` or earlier, it reaches the compute domain before this release and takes over: the port keeps this reset's ``Ha``, and every transfer from it ends with ERROR until the release edge of the next reset. As for clearing ``STATUS`` (see Protocol errors), these edge counts assume that no ``clk`` edge coincides with an ``hclk`` edge.
 
 AHB-Lite port
 -------------
