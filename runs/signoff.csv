@@ -54,3 +54,22 @@ che_top_eco1,setup_slack_ns,0.037921
 che_top_eco1,synth_cells,19019
 che_top_eco1,timed_endpoints,28800
 che_top_eco1,wire_length_um,492350
+che_top_eco2,bench_credit_cycles,39
+che_top_eco2,bench_estimates_per_kcycle,16000
+che_top_eco2,bench_latency_cycles,16
+che_top_eco2,bench_steady_end_ns,9813
+che_top_eco2,bench_steady_start_ns,1334
+che_top_eco2,cell_area_um2,5234.67
+che_top_eco2,core_area_um2,117027
+che_top_eco2,die_area_um2,117027
+che_top_eco2,excepted_endpoints,476
+che_top_eco2,exceptions,17
+che_top_eco2,hold_slack_ns,0.009584
+che_top_eco2,max_delays_ns,1
+che_top_eco2,multicycles,19
+che_top_eco2,period_ns,1
+che_top_eco2,power_mw,172.386
+che_top_eco2,setup_slack_ns,0.040032
+che_top_eco2,synth_cells,18969
+che_top_eco2,timed_endpoints,28820
+che_top_eco2,wire_length_um,493444
