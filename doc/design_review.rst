@@ -166,7 +166,7 @@ The plan's section on Functional ECO 2 (the AHB crossing and the statistics path
      - A second reset comes after the compute side has armed again but before the port has seen ``armed`` high. If ``armed`` fell at once and waited for ``fence`` to fall and rise, a port that never saw the short rise would keep ``fence`` high and both sides would wait for ever. If it armed again on the old ``fence``, the port could miss the second reset.
      - serious
      - ``armed`` and ``reset_seen`` have no reset. After a reset ``armed`` stays high until ``fence`` falls, so the port always sees the rise, and only then falls and waits for a new ``fence``. The domain serves no request while ``reset_seen`` is set.
-     - not simulated; the bench has no case of a second reset before the port has seen the first release, and the case rests on the reasoning above
+     - bench test ``close_resets``: a second reset swept from ``R - 6`` of the first to four cycles after its release edge, ``Ha`` and the release edge checked exactly, in the list at ``hclk`` 3.1 ns and outside it at 2.0, 4.1, 8.5 and 10 ns (r20); the general case rests on the reasoning above
    * - E4
      - After a one-edge reset at power-up, the tile reset registers can hold a low from before the reset, so ``taking`` could be set one edge early and the reduction could take a beat from a tile that is not yet in reset.
      - moderate

@@ -97,7 +97,7 @@ Each model holds none of the path exceptions of the block's SDC that name a poin
 
 Against the routed layout, timed under the same SDC on its netlist and SPEF, the models give the setup and hold of the ``ls_`` inputs and the clock-to-output of the ``est_`` outputs within 0.9 ps at SS and 0.6 ps at FF (1.4 ps in shift mode, run r13). An SoC that times the block flat in OpenSTA in shift mode finds no path at the ``est_port`` and ``est_data`` outputs, because OpenSTA clocks no register behind a clock gate whose test enable is held at 1. The models keep those arcs.
 
-Every arc or check of a model whose path starts or ends at an SRAM is an estimate, because the SRAMs have a typical view only, which is used at every corner with a 10% derate. The top's models and constraints see the tiles through the tiles' timing models, so every path into or out of a tile rests on an abstract as well. Flat timing with the tile netlists and both levels' parasitics, each wire across a tile's edge whole, agrees with it (setup +37.9 ps by sign-off through the models and +37.9 ps flat at SS on the ECO database in run r19).
+Every arc or check of a model whose path starts or ends at an SRAM is an estimate, because the SRAMs have a typical view only, which is used at every corner with a 10% derate. The top's models and constraints see the tiles through the tiles' timing models, so every path into or out of a tile rests on an abstract as well. Flat timing with the tile netlists and both levels' parasitics, each wire across a tile's edge whole, agrees with it (setup +40.0 ps by sign-off through the models and +35.4 ps flat at SS on the ECO 2 database in run r20).
 
 The constraints name the register whose clock arrival lies nearest the mean, and the timer picks it at each corner, so each corner has its own file.
 
@@ -125,7 +125,7 @@ Clocks
      - 94.7 to 97.3 ps (96.1 ps)
      - 57.7 to 59.8 ps (58.8 ps)
 
-The tiles' clock pins are reached 302.9 to 313.1 ps at SS and 218.5 to 226.4 ps at FF after the ``clk`` pin, and the tiles' registers through their own trees 411.9 to 433.4 ps (mean 422.7 ps) at SS. The figures are taken on the routed layout with its extracted wires, in run r17, and the ECO of release 1.4 leaves the tree as it was (417.2 ps mean insertion at the top's registers in run r19).
+The tiles' clock pins are reached 302.9 to 313.1 ps at SS and 218.5 to 226.4 ps at FF after the ``clk`` pin, and the tiles' registers through their own trees 411.9 to 433.4 ps (mean 422.7 ps) at SS. The figures are taken on the routed layout with its extracted wires, in run r17, and the ECOs leave the tree's cells as they were, ECO 2 hanging five registers on its leaf nets (417.2 ps mean insertion at the top's registers in run r20).
 
 Port budgets
 ------------
@@ -178,7 +178,7 @@ The block's SDC gives each port a budget outside the block. Every budget counts 
 
 In func mode ``scan_in`` is held at 0 and the scan outputs are 0. The outputs get a token budget of 100 ps only to keep their paths constrained, and those of the tiles' chains, 0 to 63, have ten cycles, since the tiles' models cannot carry the constant from ``scan_en``.
 
-Seen through a timing model, the same ports are timed from the clock pin, and the insertion delay makes the setup of an input negative. ``ls_data[112]`` has a setup and hold of -147.2 and 304.3 ps at SS and -132.5 and 239.7 ps at FF, and ``est_data[0]`` a clock-to-output of 610.9 and 517.8 ps at SS and 391.8 and 335.2 ps at FF (run r17). The ECO of release 1.4 adds a gate before each output port register's D input and changes no path to or from a port.
+Seen through a timing model, the same ports are timed from the clock pin, and the insertion delay makes the setup of an input negative. ``ls_data[112]`` has a setup and hold of -147.2 and 304.3 ps at SS and -132.5 and 239.7 ps at FF, and ``est_data[0]`` a clock-to-output of 610.9 and 517.8 ps at SS and 391.8 and 335.2 ps at FF (run r17). The ECO of release 1.4 adds a gate before each output port register's D input, and neither ECO changes a path to or from a port.
 
 Reset and enable
 ----------------
@@ -200,7 +200,7 @@ The block has one supply, ``VDD`` and ``VSS``, taken from the M9 straps that are
 
 The SoC feeds the straps from bumps on a 50 um pitch for each rail, with the two rails offset by 25 um in both directions, ``VDD`` at x = 12.5 + 50i and y = 22.2 + 50j um and ``VSS`` at x = 37.5 + 50i and y = 47.2 + 50j um from the block's origin. Each bump's pad, 16 um wide, must cover and join all the straps of its group. The sign-off configuration takes each bump as such a pad, at three points 8 um apart along each strap of the group, and the IR figures hold only for that feed.
 
-The 2% static drop is shared as 0.5% inside a tile and 1.5% in the top, measured from the bumps. The drop of the routed ECO database is 1.32% on VDD and 1.24% on VSS at the tiles between the bump rows (run r19), within the top's 1.5% share, and 0.24% inside a tile (run r17), for 172.4 mW a copy: 43.0 mW of the top's own cells and SRAMs and 8.09 mW for each tile by its own run, in the sustained workload at the typical corner. Both figures are estimates, because the SRAMs are counted at their Liberty power and the specification's allowance of 4 mW (256x64) and 7 mW (256x128) on top.
+The 2% static drop is shared as 0.5% inside a tile and 1.5% in the top, measured from the bumps. The drop of the routed ECO 2 database is 1.32% at the tiles between the bump rows (run r20), within the top's 1.5% share, and 0.24% inside a tile (run r17), for 172.4 mW a copy: 43.0 mW of the top's own cells and SRAMs and 8.09 mW for each tile by its own run, in the sustained workload at the typical corner. Both figures are estimates, because the SRAMs are counted at their Liberty power and the specification's allowance of 4 mW (256x64) and 7 mW (256x128) on top.
 
 Test
 ----
@@ -220,7 +220,7 @@ In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. ``scan_en`` is al
      - chain ``4t + c`` through chain ``c`` of tile ``t``
    * - 64 to 70
      - ``clk``
-     - 822 to 823
+     - 821 to 824
      - the top's own flops
    * - 71
      - ``hclk``

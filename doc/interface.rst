@@ -349,7 +349,7 @@ AHB accesses in a compute reset
 
 Every transfer either ends with OKAY and has its whole effect, a read returning the word of its own address, or ends with ERROR and has no effect on any register, staging register, read latch, memory row or port history. The compute domain answers every request that reaches it, with an ERROR while it is in reset and until the port has seen the release, so a reset never parts a request from its answer.
 
-The port learns of every reset that meets the minimum of Estimate outputs in a compute reset, for any ``hclk`` of 500 MHz or slower. It does so at ``hclk`` edge ``Ha``, the second rising ``hclk`` edge after ``clk`` edge ``E1 + 3``. The compute domain holds its side of the handshake until the port has answered the release of the reset before, so when the port saw that release at ``hclk`` edge ``P``, ``Ha`` is no earlier than the second rising ``hclk`` edge after the third rising ``clk`` edge after ``hclk`` edge ``P + 1``. A transfer whose address phase is sampled at ``Ha`` or later ends with ERROR until the port sees the release. A transfer whose address phase is sampled before ``Ha`` can end either way.
+The port learns of every reset that meets the minimum of Estimate outputs in a compute reset, for any ``hclk`` of 500 MHz or slower. It does so at ``hclk`` edge ``Ha``, the second rising ``hclk`` edge after ``clk`` edge ``A``. ``A`` is ``E1 + 3``, or the third rising ``clk`` edge after ``hclk`` edge ``P + 1`` if that is later, where ``P`` is the edge at which the port saw the release of the reset before. The compute domain holds its side of the handshake until the port has answered that release. A transfer whose address phase is sampled at ``Ha`` or later ends with ERROR until the port sees the release. A transfer whose address phase is sampled before ``Ha`` can end either way.
 
 The port sees the release at the second rising ``hclk`` edge after ``clk`` edge ``R``, and a transfer whose address phase is sampled at that ``hclk`` edge or later is served as usual. Let ``clk`` edge ``r`` be the first rising edge after ``rst_n`` is released at the pin. ``R`` is the latest of these edges:
 

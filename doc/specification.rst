@@ -265,7 +265,7 @@ Clocks, resets and modes
      - 10 ns
      - AHB-Lite port
 
-The clocks are asynchronous. An AHB access crosses by a four-phase request and acknowledge through ``che_sync``, with the address and data held stable while the request is high. Each crossing path has a ``set_max_delay`` of 1.0 ns and no hold check. The compute half reports an ``armed`` flag, which is low in reset and rises only after the request has been seen low, so that a request from before a compute reset is never served twice.
+The clocks are asynchronous. An AHB access crosses by a four-phase request and acknowledge through ``che_sync``, with the address and data held stable while the request is high. Each crossing path has a ``set_max_delay`` of 1.0 ns and no hold check. The compute half reports an ``armed`` flag, which falls after a compute reset and rises again only once the port has answered it with its ``fence`` flag and no request is up, so that the port sees every reset and a request is answered exactly once (see Functional ECO 2).
 
 ``ls_ready`` is the registered AND of the tiles' release from reset and ``CONTROL.enable``, which lives in ``che_cfg`` and is cleared with the other registers by the compute reset. The stream therefore waits for software after every compute reset, since the thresholds, weight and default set have returned to their reset values.
 
@@ -406,7 +406,7 @@ Functional ECO 2
 
 Release 1.5 mends the AHB crossing and the statistics path around a short compute reset, so that every reset that meets the minimum behaves as the interface document gives (Resets, AHB accesses in a compute reset).
 
-The crossing is a four-phase handshake of ``req`` and ``ack``, with ``armed`` from the compute domain telling the port that requests are served. In release 1.4 the port dropped a request and ended its transfer with ERROR as soon as its synchronized ``armed`` was low, while the compute side could already have left a short reset, armed again and taken the request. The ECO makes three changes:
+The crossing is a four-phase handshake of ``req`` and ``ack``, with ``armed`` from the compute domain telling the port that requests are served. The ECO makes three changes:
 
 * The port never drops a request. A transfer in its data phase waits for its acknowledge, and ``req`` falls only on the acknowledge. While the port sees ``armed`` low it ends new transfers with ERROR without a request.
 * The compute side answers every request. ``reset_seen`` is set by the reset and cleared when the domain arms again, and while ``armed`` is low or ``reset_seen`` is set the domain takes no request and answers each with ``ack`` and ``ack_error``. A memory access done at the first edge of the reset is still acknowledged as done, and the write enables of the memories are held off for bus writes from that edge, so no refused write reaches a row. The update's write to the statistics memory is not held off.

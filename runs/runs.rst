@@ -216,3 +216,13 @@ One row for each run that decided something. Figures are at the slow corner (SS)
      - 0
      - 117,027 die
      - `r19 release 1.4: Functional ECO 1 signed off <r19_release_1_4.rst>`_
+   * - r20
+     - both
+     - release 1.5: Functional ECO 2 on the ECO 1 database, ``make signoff`` in a clean checkout with the record, both release runs
+     - +50.9 tile, +40.0 top
+     - 0
+     - +13.5, +9.58 (FF)
+     - 0
+     - 0
+     - 117,027 die
+     - `r20 release 1.5: Functional ECO 2 signed off <r20_release_1_5.rst>`_
