@@ -74,7 +74,7 @@ Sign-off
      - 100%, 95%
      - 100%, 95%
 
-The flow's own timing of the final layout gives the same worst setup at SS, +36.5 ps, for both ECOs. The sign-off figure rose by 2.1 ps and the flat figure fell by 2.5 ps; neither worst path was read, so neither change is traced. Both stay above the +30 ps that the release's margin asks.
+The flow's own timing of the final layout gives the same worst setup at SS, +36.5 ps, for both ECOs. The flat check's worst path is ``ls_valid`` to ``ls_valid_q``, as in r19, and its port budgets count from the register that the top's own timing takes near the mean clock arrival, now ``g_tile[13].feed_data[29]`` where r19 took ``g_tile[13].lane_data[5]``, after five registers joined the tree's sinks. The input's external delay starts 450.3 ps after the clock edge, and the flat slack fell by 2.5 ps; the two registers' arrivals were not compared. The sign-off figure rose by 2.1 ps, and its worst path was not read. Both stay above the +30 ps that the release's margin asks.
 
 Own checks
 ----------
