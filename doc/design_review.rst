@@ -176,7 +176,7 @@ The plan's section on Functional ECO 2 (the AHB crossing and the statistics path
      - A bus write whose memory cycle falls at the reset's first edge writes its row, while the reset clears the request and the transfer is refused with ERROR.
      - moderate
      - The write enables of the memories are held off for bus writes from the first edge of the reset. A memory cycle one edge earlier is acknowledged as done at that edge.
-     - bench test ``refused_writes``, whose sweep of a lone last word fails on a copy of the RTL without the hold-off
+     - bench test ``refused_writes``, whose sweep of last words aimed at the reset's first edge fails on copies of the RTL without the hold-off in any one coefficient bank or in the statistics memory
    * - E6
      - A mask on the tiles' joined valid lines lengthens a path from the tiles that has about 7 ps of slack; the first ECO trial placed it there and lost 152 ps.
      - moderate
