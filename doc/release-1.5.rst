@@ -63,9 +63,9 @@ The sources of release 1.3 and the scripts of both releases are unchanged, so th
    * - coverage, lines and branches
      - 100%, 99.68%
      - 100%, 99.69%
-   * - mutants caught, all and control logic (default draw)
-     - 100%, 95%
-     - 100%, 95%
+   * - mutants caught, all and control logic (default draw; seeds 2 and 3)
+     - 100%, 95%; 96.7% and 90%, 100% and 80%
+     - 100%, 95%; 96.7% and 90%, 100% and 85%
 
 Signed off
 ----------

@@ -96,7 +96,38 @@ Bench at a slow ``hclk``
 
 Runs outside the list, on the RTL, at an ``hclk`` of 7 and 10 ns, showed two things. The compute side holds ``armed`` high until the port has answered the release of the reset before, so a reset that comes soon after a release is seen later than ``E1 + 3`` gave. The interface document now gives that term and the case of a reset that takes over from the one before it, and the bench checks both; the test ``close_resets`` sweeps the second reset from ``R - 6`` to four cycles after the first release edge at ``hclk`` 2.0, 3.1, 4.1, 8.5 and 10 ns. Power-up resets of one and two edges keep unknown values in four states at 7 and 10 ns, because the compute domain leaves reset before the port has answered; the integration notes give the hold time for such simulations. Run 5 of the list now runs at 10 ns.
 
+Mutants of the other draws
+--------------------------
+
+After the release runs, the draws of seeds 2 and 3 were run on the ECO 2 configuration on the same build (``--only coverage,mutants --seed N``, 16 minutes each on 4 threads, side by side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All mutants
+     - Control logic
+     - Survivors
+   * - default (release run)
+     - 30 of 30
+     - 19 of 20
+     - 106 (``che_fir.sv:123``)
+   * - seed 2, bench of commit 1413131
+     - 28 of 30
+     - 18 of 20
+     - 13, 14, 97, 100
+   * - seed 2, bench of commit 98e338a
+     - 29 of 30
+     - 18 of 20
+     - 14, 97, 100
+   * - seed 3, bench of commit 1413131
+     - 30 of 30
+     - 17 of 20
+     - 90, 101, 108
+
+Seed 2's mutant 13 held the write enable of coefficient bank 1 on through a reset (``che_coef_store.sv:57``, ``rst_n`` stuck at 1). The last-word sweep of ``refused_writes`` wrote only variant 4, which is bank 2. Commit 98e338a aims a last word of every variant and of a statistics row at the edges around the reset's first edge; copies of the RTL without the hold-off in any one bank or in the statistics memory each fail it, and the draw run again catches mutant 13. The other survivors are of the kinds traced on ECO 1 in r19 (clock-gate enables and the test pin, the delay line's position gate, ``che_hdr_seq.sv:237``, ``che_fir.sv:44`` and ``che_round_sat.sv:37``) and were not traced again. ``make signoff``'s function checks were run again on commit 98e338a on the same build: lock, design, bench, coverage and mutants pass, with the default draw at 30 of 30 and 19 of 20 (survivor 106), coverage at 100% and 99.69%, and the twelve runs at 34.8 s of simulation.
+
 Not run
 -------
 
-The draws of mutant seeds 2 and 3 were not run on ECO 2. The bench's power-up runs at slow ``hclk`` were not run on the netlist. A second reset before the port has seen the first release is swept by ``close_resets`` on the RTL but rests on reasoning for the general case (design review, E3). The clock tree was not frozen, since the five registers join its leaf nets.
+The bench's power-up runs at slow ``hclk`` were not run on the netlist. A second reset before the port has seen the first release is swept by ``close_resets`` on the RTL but rests on reasoning for the general case (design review, E3). The clock tree was not frozen, since the five registers join its leaf nets.
