@@ -72,7 +72,7 @@ Signed off
 
 In run r20, ``make signoff`` from a clean checkout of commit aca80e9 on 4 threads gives SIGNOFF PASS for ``che_tile`` (27 checks) and ``che_top_eco2`` (30 checks, ``frozen``, ``levels`` and the ECO's goals included), and recorded the figures that commit 6bf3dae commits. The release runs (``--release``) pass on commit 6bf3dae on the same build, the tile with 28 checks and the ECO with 31. ``make handoff`` rebuilt every view from the ECO 2 database and read each back, and the top's models agree with its routed port timing within 1.9 ps. ``signoff lock`` passes.
 
-Every own check passes on the ECO 2 database, among them the bench's power-up runs of one and two edges on the routed netlist in four states, which hung on release 1.4. The scan shift check of that ``make signoff`` read the chains of the stitched top of release 1.3 and failed on the three chains that take the new registers; it now traces the chains on the ECO's own DEF (commit c037b3a) and passes on the same build.
+Every own check passes on the ECO 2 database, among them the bench's power-up runs of one and two edges on the routed netlist in four states, which hung on release 1.4. The scan shift check of that ``make signoff`` read the chains of the stitched top of release 1.3 and failed on the three chains that take the new registers; it now traces the chains on the ECO's own DEF (commit c037b3a) and passes on the same build. Commit 98e338a, after the cut, adds a sweep to the bench for a mutant that the draw of seed 2 left alive (run r20); the function checks and the own checks pass with it on the same build.
 
 Left to later work
 ------------------
