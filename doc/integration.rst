@@ -186,7 +186,7 @@ Reset and enable
 ``rst_n`` may be asserted and released asynchronously, but ``clk`` must run while it is low, because it is synchronized on ``clk`` and every flop resets synchronously. ``hresetn`` must be asserted and released synchronously to ``hclk``, as AMBA requires, and ``hclk`` must run while it is low. Each copy is brought up as follows:
 
 #. Start ``clk`` and ``hclk``, assert ``hresetn`` and hold ``rst_n`` low across at least 2 rising edges of ``clk`` (1 when it is driven synchronously to ``clk``). ``est_data`` reads 0 from the third edge after the first that samples ``rst_n`` low until the first estimate.
-#. Release ``hresetn`` and ``rst_n``. AHB accesses end with ERROR, and have no effect, until the port sees the release of ``rst_n`` (Loment-CHE interface, AHB accesses in a compute reset). After a long reset that is the second ``hclk`` edge after the fifth ``clk`` edge that follows the release. For a four-state simulation of the block, hold both resets at power-up until ``hclk`` edge ``Ha`` of the power-up reset has passed, the second rising ``hclk`` edge after ``clk`` edge ``E1 + 3``. If the compute domain leaves reset before the port has answered it, the AHB handshake can keep unknown values: power-up resets of one and two edges settle at an ``hclk`` of 2.0 ns but not at 7 or 10 ns. The logic itself settles from any state, as the sign-off gate-level runs from random starts and from all ones show.
+#. Release ``hresetn`` and ``rst_n``. AHB accesses end with ERROR, and have no effect, until the port sees the release of ``rst_n`` (Loment-CHE interface, AHB accesses in a compute reset). After a long reset that is the second ``hclk`` edge after the fifth ``clk`` edge that follows the release. For a four-state simulation of the block, hold both resets at power-up until ``hclk`` edge ``Ha`` of the power-up reset has passed, the second rising ``hclk`` edge after ``clk`` edge ``E1 + 3``. Otherwise the AHB handshake can keep unknown values at any ``hclk``: the port's request has no reset and the compute side's acknowledge follows it, so an unknown request and acknowledge keep each other when the compute domain leaves reset before the port has answered it. The logic itself settles from any state, as the sign-off gate-level runs from random starts and from all ones show.
 #. Load the coefficient sets, ``WEIGHT``, ``DEFAULT_SET``, ``DS_THRESHOLD`` and ``SNR_THRESHOLD``. A coefficient word is written as two words, half 0 first, and a statistics row as four, because a row reaches its memory only with its last word.
 #. Write 1 to ``CONTROL.enable``.
 #. ``ls_ready`` rises no later than 3 ``clk`` cycles after the ``hclk`` edge at which the OKAY response of that write is sampled. The upstream block then holds one credit for each of the 256 ports.

@@ -77,4 +77,4 @@ Every own check passes on the ECO 2 database, among them the bench's power-up ru
 Left to later work
 ------------------
 
-The README lists every weakness. The case of a second reset before the port has seen the first release rests on reasoning and the bench's ``close_resets`` sweep, not on a proof. Power-up resets shorter than ``Ha`` keep unknown values in a four-state simulation at a slow ``hclk``. The weaknesses of release 1.4 that this release does not name stay as they were.
+The README lists every weakness. The case of a second reset before the port has seen the first release rests on reasoning and the bench's ``close_resets`` sweep, not on a proof. Power-up resets shorter than ``Ha`` can keep unknown values in a four-state simulation at any ``hclk``. The weaknesses of release 1.4 that this release does not name stay as they were.
